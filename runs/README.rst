@@ -86,3 +86,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - not run
      - 691.632 x 345.870 um, 15,995 cells
      - `cluster placement <cluster_placement.rst>`_
+   * - R7
+     - both
+     - f7361a9
+     - line and branch coverage of the testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `testbench and mutants <testbench.rst>`_
