@@ -92,13 +92,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 
 set resets [get_ports {rst_n ring_rst_n}]
-# resets asserted at any time, released in each domain by reset_sync
+# resets asserted at any time, taken in each domain by a two-flop synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # assertion has no clock, so it has no hold check
 set_false_path -hold -from $resets
 
 set engine_resets [get_pins {u_engine*/rst_n u_engine*/ring_rst_n}]
-# the engines take the raw resets into their own reset_sync, and their views have no check here
+# the engines take the raw resets into their own synchronizers, and their views have no check here
 set_max_delay $crossing_bound -ignore_clock_latency -to $engine_resets
 # assertion has no clock, so it has no hold check
 set_false_path -hold -to $engine_resets

@@ -7,7 +7,6 @@
     "rtl/common/sram_256x256.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
-    "rtl/common/reset_sync.sv",
     "rtl/common/ring_node.sv",
     "rtl/engine/class_lookup.sv",
     "rtl/engine/class_window.sv",

@@ -6,7 +6,6 @@
     "rtl/common/sram_64x256.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
-    "rtl/common/reset_sync.sv",
     "rtl/common/ring_node.sv",
     "rtl/engine/engine_registers.sv",
     "rtl/engine/engine_ingress.sv",

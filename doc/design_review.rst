@@ -4,6 +4,8 @@ Design review
 The architecture plan was reviewed against the statement of work before any design work started. Each finding below was shown
 with a failing case, and the plan was fixed before the specification was written. Serious findings
 would have lost data, broken a stated figure or a target. Minor ones would have failed in a corner case or left no margin.
+A second review of the plan, made after the RTL was written, gave DR18 to DR21. The design already had the fixes for three of
+them, and the fourth changed how the core reset is taken.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +125,49 @@ would have lost data, broken a stated figure or a target. Minor ones would have 
      - minor
      - Engine chains are stitched to at most 984 flops, and the leaves beside the trackers are sized for 16 more sinks.
      - the floorplan and scan check (chains of 655 to 657 flops in run R2), and the ECO run, which is not run yet
+   * - DR18
+     - Flow V, the least recently used flow of engine 0, sends a one-beat packet while a miss asks engine 0 for a victim. Its
+       lookup is over and its packet closed, so neither check of the plan holds V, and its beat reaches the engine only after the
+       engine has named V's slot. V's bytes then run on the incoming flow's context.
+     - serious
+     - Already in the design. A miss holds the payload stream, so no beat leaves the ingress between the missing start of packet
+       and the swap's table write. The engine also judges its answer against the slots that it holds in the cycle it answers, and
+       the cluster refuses a slot that had a beat in the dispatch register in that cycle or the two before.
+     - the ``swaps`` run, with a one-beat packet of the least recently used flow sent just before a miss into its engine, at
+       every spacing up to the victim request
+   * - DR19
+     - Flow B follows flow A's run for two groups, and flow C's change issues two cycles after B's. B's half 1 must be read in E1,
+       but A's final trackers exist only from E3, so A's write can't follow that read by one cycle. Written at E3 it meets C's
+       half 1 read on the single-port macro, and written later it leaves C an old value when C is A.
+     - serious
+     - Already in the design. The outgoing trackers wait in the staging flops and are written in the first cycle after E3
+       without a half 1 read, one or two cycles after it. A change back to the flow saved at the change before takes its
+       trackers from the staging flops. No flow change costs more than two cycles.
+     - the ``trackers`` run, with runs of one, two and three groups between flow changes and the next flow new or the first one
+       again, and the duty of the ``workload`` run
+   * - DR20
+     - ``rst_n`` falls 250 ps before an edge of ``clk`` while a beat is offered. ``pl_ready``, gated by the asynchronously
+       asserted reset, falls about 200 ps before the edge, but the neighbour may take 365 ps from it to its flops, which can then
+       disagree on whether the beat was taken, or go metastable. ``hit_valid`` does the same to the policy engine, and no timing
+       check covers a path from an asynchronous pin.
+     - minor
+     - The core reset is synchronized on ``clk`` at assertion as well as release, in the cluster and in each engine.
+       ``pl_ready`` and ``hit_valid`` are driven straight by flops that take it one edge before the logic behind them, so they
+       change only on clock edges and no transfer reaches logic in reset. This replaces the gating of DR11, and ``rst_n`` must
+       now stay low for at least two rising edges. The ring reset is taken the same way on ``ring_clk``, since a reset that
+       is asserted between edges also reaches the flop of ``ring_out_valid`` inside its setup window.
+     - the ``resets`` run, with the ports checked after each edge from the fall of ``rst_n``, and a beat and a hit offered on the
+       edges before they close
+   * - DR21
+     - ``hit_ready`` is low, and flow F's last hit, at offset 9,000, waits in the cluster's buffer for engine 0. F's slot is no
+       longer pinned, so a miss evicts F, and a new connection on F's handle misses into engine 1. Its hit at offset 40 leaves
+       first when engine 1 is next in the round-robin, and the policy engine takes the old connection's hit for the new one's.
+     - serious
+     - Already in the design. A miss is served only once no hit of its flow waits in the cluster's buffers or on an engine's hit
+       pins, and a hit still inside an engine pins its slot, so its flow can't miss. The Interface states the order of a flow's
+       hits across closes and moves.
+     - the ``swaps`` run, with a flow closed while its hits wait behind a low ``hit_ready``, its slot taken by a miss, and its
+       handle reused by a miss steered to another engine
 
 One finding was not taken. It read that the platform ships a simulation model of ``fakeram7_64x256``. Its LEF and Liberty are
 complete, but its Verilog is an empty stub, so the project writes the model, and the plan says so.

@@ -19,18 +19,24 @@ Clocks and resets
    * - ``ring_clk``
      - ring clock, 4.0 ns, asynchronous to ``clk``.
    * - ``rst_n``
-     - core reset, active low, asynchronous assertion. Released inside each level by a two-flop synchronizer.
+     - core reset, active low, asynchronous at the pin. Taken on ``clk`` inside each level by a two-flop synchronizer, at assertion and
+       release alike, so it must stay low for at least two rising edges of ``clk``.
    * - ``ring_rst_n``
-     - ring reset, active low, asynchronous assertion. Released the same way on ``ring_clk``.
+     - ring reset, active low, asynchronous at the pin. Taken the same way on ``ring_clk``, so it must stay low for at least two
+       rising edges of ``ring_clk``.
 
 Scan shift runs both clocks at 10 ns with ``scan_en`` high.
 
 Core reset alone
    Clears the flow table, slot map, open-packet table, beat and hit queues, engine contexts (every slot reads as the empty context),
-   matcher patterns and tracker limits. The class tables keep their contents. Hits in flight are lost. ``pl_ready`` and ``hit_valid``
-   fall as soon as ``rst_n`` falls, with no clock. ``pl_ready`` then stays low for 2 + 256 cycles after ``rst_n`` rises:
-   two for the reset synchronizer and 256 while the flow table and slot map are written. Ring commands addressed to any node complete
-   at once with the error bit set and write nothing while the core is in reset. The ring keeps running.
+   matcher patterns and tracker limits. The class tables keep their contents. Beats and hits in flight are lost. Counting the rising
+   edges of ``clk`` from the first one after ``rst_n`` falls, ``pl_ready`` and ``hit_valid`` are low after edge 3 (edge 4 when ``rst_n``
+   falls within the synchronizer's setup window), whether or not ``rst_n`` has risen by then. A transfer on edge 3 or earlier completes
+   as usual, and the logic behind the ports is reset from the next edge, so no transfer reaches it while it is in reset. A beat taken on
+   those edges is lost, and a hit taken on them is a hit of the traffic before the reset. ``pl_ready`` rises again after the 259th
+   rising edge after ``rst_n`` rises: three cycles for the synchronizer and the port stage, and 256 while the flow table and slot map
+   are written. Ring commands addressed to any node complete at once with the error bit set and write nothing while the core is in
+   reset. The ring keeps running.
 
 Ring reset alone
    Clears the ring nodes' framing and handshake state. A command held in a node when the reset falls is lost and never applied in part.
@@ -54,7 +60,7 @@ Payload port
    * - ``pl_ready``
      - out
      - 1
-     - the beat is taken on this edge; driven by a flop and forced low by ``rst_n``
+     - the beat is taken on this edge; driven straight by a flop
    * - ``pl_data``
      - in
      - 128
@@ -109,7 +115,7 @@ Hit port
    * - ``hit_valid``
      - out
      - 1
-     - a hit is offered; driven by a flop and forced low by ``rst_n``
+     - a hit is offered; driven straight by a flop
    * - ``hit_ready``
      - in
      - 1
@@ -127,9 +133,10 @@ Hit port
      - 32
      - flow byte offset of the byte that completed the second match, modulo 2^32
 
-While ``hit_valid`` is high and ``hit_ready`` low, the hit fields hold. Hits of one flow leave in byte order, and within one byte in
-rule order. Hits of different flows in one engine leave in the order of their lane groups. Hits of different engines are merged
-round-robin, and their relative order is free.
+While ``hit_valid`` is high and ``hit_ready`` low, the hit fields hold. Hits of one flow leave in the order of its bytes on ``pl_``,
+and within one byte in rule order. This holds across a close and across a move of the flow to another engine, so every hit of a
+connection leaves before the first hit of the next connection on the same flow handle. Hits of different flows in one engine leave
+in the order of their lane groups. Hits of different engines are merged round-robin, and their relative order is free.
 
 Latency
    For a resident flow on an idle engine, with ``hit_ready`` high and no swap or ring write in progress, a hit caused by byte *b*
@@ -394,6 +401,9 @@ Swap commands
    filled into another engine whose hits would then overtake the older ones.
 
 Context macro access
-   On each context macro the incoming flow's half is read first and the outgoing flow's half written one or more cycles later, half 0
-   around E1 and half 1 around E3. A read that would meet a pending write to the same macro waits, and a read of a slot whose write is
-   still pending returns the written value. Evict reads and fill writes of command 2 take the macros while no flow change is in flight.
+   On each context macro the incoming flow's half is read first and the outgoing flow's half written later. Half 0 is read in E0 and
+   written in E1, and a flow change waits while the one before it is in E1, so that the two never meet. Half 1 is read in E1. The
+   outgoing trackers are taken into staging flops in E3 and written in the first later cycle without a half 1 read, which is one or two
+   cycles after E3. A change back to the flow that the change before it saved takes that flow's trackers from the staging flops,
+   because their write may still be pending. Evict reads and fill writes of command 2 take the macros while no flow change is in
+   flight.

@@ -57,9 +57,17 @@ The ``func`` mode holds ``scan_en`` at 0, and capture runs at speed under its co
 at 1 with both clocks at 10 ns. Every mode is timed with 27 ps of setup and 8 ps of hold uncertainty, 5% OCV, and a further 10%
 derate on the SRAM macros, whose timing view is typical only. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF.
 
-Both resets assert asynchronously at the cluster pins. Each level releases them through its own ``reset_sync`` (asynchronous
-assertion, two-flop release on the domain's clock). Every other flop resets synchronously or, in the datapath, not at all,
-because the ASAP7 scan flops have no asynchronous reset. The behaviour at the ports of each reset alone is given in the
+Both resets are asynchronous at the cluster pins. Each level takes each of them through a two-flop ``synchronizer`` of its own
+domain, at assertion as well as release, because a reset that reached ``pl_ready`` or ``hit_valid`` between clock edges could change them inside a
+neighbour's setup window, on a path that no timing check covers, and ``ring_out_valid`` likewise on ``ring_clk``. In the cluster the synchronizer's output resets the flops that
+drive ``pl_ready`` and ``hit_valid`` and the core side of ring node 0, which is the ring's way into the core. One more flop passes
+it on a cycle later to the logic behind them. The port flops are also held low while that later reset is asserted, so they close
+one edge before the logic is reset and open only after it has left reset, even after a reset of a single cycle. Each engine resets
+all of its core flops from its own synchronizer, so it enters and leaves reset no later than the cluster's logic and at most two
+cycles earlier. The beats and credits that cross in those cycles are cleared on both sides. ``rst_n`` must stay low for at least
+two rising edges of ``clk``, and ``ring_rst_n`` for two of ``ring_clk``, so that every synchronizer sees them. Both clocks must run
+while their resets are asserted. Every other flop resets synchronously or, in the datapath, not at
+all, because the ASAP7 scan flops have no asynchronous reset. The behaviour at the ports of each reset alone is given in the
 Interface, section Clocks and resets.
 
 After a core reset the cluster writes the flow table and slot map in 256 cycles, one address of both flow table banks and of the
@@ -185,7 +193,7 @@ cycle in which E0 issues the group.
    * - E3
      - 3
      - tracker loop
-     - the trackers load from the staging flops, and the outgoing run's half 1 is written
+     - the trackers load from the staging flops, which then take the outgoing run's half 1
    * - E4
      - 4
      - fire bits queued with flow and base offset
@@ -199,14 +207,17 @@ under these rules:
 * ``hit_queue`` has a free entry for every group in flight. Four groups can be in E1 to E4, so the queue holds at least five
   entries to issue every cycle while hits are sparse.
 * A flow change waits while the group in E1 is itself a flow change, because that group's half 0 write would meet this group's
-  read. The same spacing keeps the half 1 accesses two cycles apart. A change after a run of two or more groups therefore costs no
-  cycle, and one after a one-group run costs one.
+  read. A change after a run of two or more groups therefore costs no cycle, and one after a one-group run costs one.
 * No flow change issues from the cycle a command 2 is taken until both fill halves are written. Groups of the run in progress go
   on.
 
-When no group can issue and a run is open, E0 sends a write-back through the stages in place of a group, so the run's context
-reaches the macros within four cycles. Each context macro takes at most one access a cycle. A read of a slot whose write-back is
-still pending, which happens only when a flow follows its own close, takes the value from the flops instead of the macro.
+The outgoing run's trackers exist only once its last group has left E3, so they can't be written in the cycle after the incoming
+half 1 is read. They wait in the staging flops and are written in the first cycle after E3 without a half 1 read. Flow changes
+issue at least two cycles apart, so that cycle is the next one or the one after, and never later than the cycle at whose end the
+staging flops take the next incoming half 1. A change back to the flow that the change before it saved takes that flow's trackers
+from the staging flops instead of the macro, because their write may still be pending. Each context macro takes at most one access
+a cycle, and no flow change costs more than stated above. A run with no group to issue stays in the window and tracker flops until
+the next flow change.
 
 A slot is pinned while it has a beat in the input flop or queue, a group or write-back in E1 to E4, a context half in the flops
 that is not yet written, or a hit in ``hit_queue``. ``slot_lru`` never names a pinned slot. It names an unpinned empty slot (never

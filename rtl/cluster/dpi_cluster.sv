@@ -33,19 +33,32 @@ module dpi_cluster
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  logic port_rst_n;
   logic core_rst_n;
   logic ring_sync_rst_n;
 
-  reset_sync u_core_reset (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_n)
+  // The core reset is synchronized at assertion as well as release, so that pl_ready and
+  // hit_valid only ever change on a clock edge.
+  synchronizer u_core_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (port_rst_n)
   );
 
-  reset_sync u_ring_reset (
-    .clk         (ring_clk),
-    .async_rst_n (ring_rst_n),
-    .sync_rst_n  (ring_sync_rst_n)
+  // the logic behind the ports is reset a cycle after they close, so that a transfer on the
+  // last edge that they allow still reaches running logic
+  always_ff @(posedge clk) begin
+    core_rst_n <= port_rst_n;
+  end
+
+  // The ring reset is synchronized at assertion too, so that ring_out_valid only ever changes
+  // on a ring_clk edge.
+  synchronizer u_ring_reset (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (ring_rst_n),
+    .sync_out (ring_sync_rst_n)
   );
 
   // flow table
@@ -125,7 +138,7 @@ module dpi_cluster
   payload_ingress u_payload_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .async_rst_n         (rst_n),
+    .port_rst_n          (port_rst_n),
     .pl_valid            (pl_valid),
     .pl_ready            (pl_ready),
     .pl_data             (pl_data),
@@ -274,7 +287,7 @@ module dpi_cluster
   hit_merge u_hit_merge (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .async_rst_n       (rst_n),
+    .port_rst_n        (port_rst_n),
     .engine_hit_valid  (engine_hit_valid),
     .engine_hit_flow   (engine_hit_flow),
     .engine_hit_rule   (engine_hit_rule),
@@ -298,9 +311,10 @@ module dpi_cluster
   logic [3:0]       engine_ring_out_first;
   logic [3:0][31:0] engine_ring_out_data;
 
+  // node 0's core side is the ring's way into the core, so it takes the ports' reset
   ring_top u_ring_top (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (port_rst_n),
     .ring_clk              (ring_clk),
     .ring_rst_n            (ring_sync_rst_n),
     .ring_in_valid         (ring_in_valid),

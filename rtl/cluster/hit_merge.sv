@@ -3,7 +3,7 @@ module hit_merge
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             async_rst_n,
+  input  logic             port_rst_n,
 
   input  logic [3:0]       engine_hit_valid,
   input  logic [3:0][8:0]  engine_hit_flow,
@@ -24,14 +24,11 @@ module hit_merge
 
   localparam int HIT_BITS = 45;
 
-  logic                       hit_valid_q;
   logic [3:0][HIT_BITS-1:0]   pin_hit;
   logic [3:0][HIT_CREDITS-1:0][HIT_BITS-1:0] buffer;
   logic [3:0][1:0]            buffer_head;
   logic [3:0][1:0]            buffer_tail;
   logic [3:0][2:0]            buffer_count;
-
-  assign hit_valid = hit_valid_q && async_rst_n;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
@@ -57,7 +54,7 @@ module hit_merge
   logic [1:0] grant_engine;
   logic [3:0] grant;
 
-  assign output_free = !hit_valid_q || hit_ready;
+  assign output_free = !hit_valid || hit_ready;
 
   always_comb begin
     requested    = 1'b0;
@@ -72,13 +69,21 @@ module hit_merge
     grant[grant_engine] = requested && output_free;
   end
 
+  // hit_valid closes a cycle before the logic behind it is reset, and stays closed until that
+  // logic has left reset, also after a reset of a single cycle
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      hit_valid <= 1'b0;
+    end else begin
+      hit_valid <= |grant || !output_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hit_valid_q       <= 1'b0;
       priority_engine   <= '0;
       engine_hit_credit <= '0;
     end else begin
-      hit_valid_q       <= |grant || !output_free;
       engine_hit_credit <= grant;
       if (|grant) begin
         priority_engine <= grant_engine + 2'd1;

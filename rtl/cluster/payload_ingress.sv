@@ -1,7 +1,7 @@
 module payload_ingress (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            async_rst_n,
+  input  logic            port_rst_n,
 
   input  logic            pl_valid,
   output logic            pl_ready,
@@ -51,11 +51,9 @@ module payload_ingress (
   output logic            beat_dropped
 );
 
-  logic pl_ready_q;
   logic accept;
 
-  assign pl_ready = pl_ready_q && async_rst_n;
-  assign accept   = pl_valid && pl_ready_q;
+  assign accept = pl_valid && pl_ready;
 
   // input register
   logic beat_valid;
@@ -175,15 +173,23 @@ module payload_ingress (
 
   assign skid_next = !input_free && (skid_valid || accept);
 
+  // pl_ready closes a cycle before the logic behind it is reset, and stays closed until that
+  // logic has left reset, also after a reset of a single cycle
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      pl_ready <= 1'b0;
+    end else begin
+      pl_ready <= (!init_active || init_last) && !skid_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pl_ready_q     <= 1'b0;
       beat_valid     <= 1'b0;
       beat_looked_up <= 1'b0;
       beat_match     <= '0;
       skid_valid     <= 1'b0;
     end else begin
-      pl_ready_q     <= (!init_active || init_last) && !skid_next;
       beat_looked_up <= lookup_enable && lookup_granted;
       skid_valid     <= skid_next;
       if (input_free) begin

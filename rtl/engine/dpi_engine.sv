@@ -55,16 +55,22 @@ module dpi_engine
   logic core_rst_n;
   logic ring_reset_n;
 
-  reset_sync u_core_reset (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_n)
+  // The core reset is synchronized at assertion as well as release, like the cluster's, so
+  // that hit_valid and the other port flops only ever change on a clock edge.
+  synchronizer u_core_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_rst_n)
   );
 
-  reset_sync u_ring_reset (
-    .clk         (ring_clk),
-    .async_rst_n (ring_rst_n),
-    .sync_rst_n  (ring_reset_n)
+  // The ring reset is synchronized at assertion too, so that ring_out_valid only ever changes
+  // on a ring_clk edge.
+  synchronizer u_ring_reset (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .async_in (ring_rst_n),
+    .sync_out (ring_reset_n)
   );
 
   // configuration ring
