@@ -59,13 +59,15 @@ Clocks and resets
      - clock of the ring ports
    * - ``rst_n``
      - active low
-     - asserted asynchronously, released inside on ``clk``
+     - asynchronous at the pin, taken inside on ``clk`` at assertion and release, low for at least two edges of ``clk``
    * - ``ring_rst_n``
      - active low
-     - asserted asynchronously, released inside on ``ring_clk``
+     - asynchronous at the pin, taken inside on ``ring_clk`` at assertion and release, low for at least two edges of ``ring_clk``
 
-Each clock must run while its reset is released, because each level releases a reset through two flops. After ``rst_n`` rises the
-payload port stays not ready for 2 + 256 cycles, and the class tables must be loaded over the ring before traffic uses them,
+Each clock must run while its reset is asserted and released, because each level takes a reset through a two-flop synchronizer
+of its domain. ``pl_ready`` and ``hit_valid`` fall on the third rising edge of ``clk`` after ``rst_n`` falls (the fourth if it
+falls inside the synchronizer's setup window), and transfers on the edges before complete normally. After ``rst_n`` rises the
+payload port stays not ready for 3 + 256 cycles, and the class tables must be loaded over the ring before traffic uses them,
 because they keep their contents over a core reset and are undefined after power-up. Ring words sent before the third rising edge
 of ``ring_clk`` after ``ring_rst_n`` rises are ignored. The Interface, section Clocks and resets, gives what each reset alone does.
 
