@@ -48,3 +48,18 @@ endef
 
 COMMA := ,
 SPACE := $(subst ,, )
+
+POPPY := poppy
+
+# four-state simulation: $(1) folder, $(2) file list, $(3) top, $(4) log, $(5) plusargs
+define simulate
+	cd $(1) && $(POPPY) sim -f $(2) --top $(3) --threads 2 --build-threads 2 $(5) > $(4) 2>&1
+endef
+
+# the same on a gate netlist, with the cells' timing left out
+define simulate_netlist
+	cd $(1) && $(POPPY) sim -f $(2) --top $(3) -nospecify --threads 2 --build-threads 2 $(5) > $(4) 2>&1
+endef
+
+# the router, which also times a flat netlist
+ROUTER := $(LAYPNR)
