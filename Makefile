@@ -9,4 +9,5 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/engine.mk
 include flow/dpi_cluster.mk
+include flow/signoff.mk
 include models/model.mk

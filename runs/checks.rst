@@ -1,0 +1,214 @@
+Project checks
+==============
+
+The sign-off command leaves some targets of the specification to the project. The project's own
+checks cover them: a scan shift through every chain, a four-state simulation after reset, the
+utilization and SLVT share of each level, the cluster's M7 bands, channels and pin sides, the
+clock arrival at the registers on both sides of the engine ports, and flat timing of the cluster
+with its four engines. ``make checks`` runs them on the layouts as built, and ``make signoff``
+runs them after a whole sign-off run of each level. Each check writes its result under
+``build/checks``, and a check that misses its bar or lacks an input fails.
+
+The figures below come from ``make checks`` on the first final layouts of both levels, built from
+commit 8fad705 with the routing flow then in progress. The cluster's layout was written at 05:30,
+and the engine's was rebuilt while the checks ran, so the engine's figures are from its layout of
+05:34. Earlier runs on the placed layouts and on the cluster's first detailed route are mentioned
+where they found something.
+
+Checks and figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measures
+     - Bar
+     - Final layouts
+   * - scan shift, engine
+     - a marker and a random stream through each chain of the layout's netlist, ``scan_en`` high
+     - every chain returns its input inverted once a flop, the chains hold every scan flop, at
+       most 984 flops a chain
+     - 10 chains, eight of 703, one of 697, one of 198 on ``ring_clk``, 6,519 flops
+   * - scan shift, cluster
+     - the same through the cluster's netlist with the engine's netlist in all four copies
+     - as above, and at most 1,000 flops in the cluster's own chains
+     - 46 chains, the cluster's own of 415, 415, 415, 415, 414 and 232, 28,382 flops
+   * - four-state simulation
+     - each level's RTL after reset, in idle, through ring writes, two packets and a swap
+     - no control output unknown, and no data output unknown while its valid is high
+     - both levels pass, with 16 hits and 8 ring replies each
+   * - utilization
+     - cells, taps and macros over the rows, fill and decap left out
+     - engine at most 48%, die square (engine) or 2:1 (cluster) within 1.08 um
+     - engine 44.9%, cluster 7.7% of its south half
+   * - SLVT share
+     - SLVT cells among each level's own cells, taps, fill and decap left out
+     - at most 28%
+     - engine 5.5%, **cluster 34.3% (fails)**
+   * - M7 bands
+     - tracks inside the floorplan's bands with no cluster M7 metal within a half width and a
+       spacing of the track
+     - a third of the tracks, every band free, band centres evenly spaced
+     - 3,612 of 10,807 tracks (33.4%) in 12 bands 57.6 um apart, every band free
+   * - channels and pin sides
+     - gaps between engines and beside them, engine pins, cluster pins by side
+     - channels at most 12 um, engine pins on its south edge, ``pl_`` west, ``hit_`` east, ring and
+       scan south
+     - channels 11.664 um, all 824 signal pins of each engine on its south edge, every group on its
+       side
+   * - port register skew
+     - clock arrival at the cluster and engine registers of every engine port, flat, per clock
+     - each within 5% of the period or 30 ps of the mean, whichever is larger
+     - ``clk`` 16.2 ps from the mean (bar 45.5 ps), ``ring_clk`` 15.4 ps (bar 200 ps), slow corner
+   * - flat timing
+     - the cluster's netlist with each engine inside, both modes and corners, worst path per group
+     - no negative slack
+     - every group passes, worst setup +2.7 ps, worst hold +9.0 ps (below)
+   * - engine floorplan
+     - the engine's own floorplan and scan check on the same layout
+     - as that check sets
+     - **stops with a** ``KeyError`` on the routed DEF, whose net statements hold routing points
+       that its net reader takes for pins
+
+The cluster's SLVT share rose with the routing flow's repairs. Its first detailed route read 42.0%,
+of which 6,229 cells were SLVT inverters named ``rebuffer``. The final layout reads 34.3%
+(6,174 of 18,021 cells).
+
+The final DEF of the cluster holds no routing blockages, so the M7 bands are taken from the
+floorplan's ``cluster_m7_bands`` and checked for metal in the DEF. The placed layout and the first
+detailed route still carried the 12 blockages.
+
+Four-state simulation
+---------------------
+
+The bench (``tb/four_state_tb.sv``) drives every input of one level to a known value, asserts both
+resets with the clocks running, and checks the outputs from the third ring cycle of the reset on.
+After the tables and patterns are written over the ring, it sends a packet of a resident flow and
+one of a spilled flow, so the cluster swaps, and stalls the hit port for five cycles. At the engine
+level it answers a victim command and fills the named slot itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs, checked every cycle
+     - Data outputs, checked while their valid is high
+   * - cluster
+     - ``pl_ready``, ``hit_valid``, ``ring_out_valid``, ``ring_out_first``
+     - ``hit_flow``, ``hit_rule``, ``hit_offset``, ``ring_out_data``
+   * - engine
+     - ``in_credit``, ``hit_valid``, ``ctx_victim_valid``, ``ctx_out_valid``, ``ring_out_valid``,
+       ``ring_out_first``
+     - ``hit_*``, ``ctx_victim_slot``, ``ctx_out_data``, ``ring_out_data``
+
+``scan_out`` is left out, because it carries chain data and is only read in shift.
+
+Flat timing
+-----------
+
+Flat timing reads both final netlists, links the four copies, reads each level's SPEF (the engine's
+under each copy's path), applies the cluster's constraints of the mode, and then the engine's own
+exceptions inside each copy with its boundary commands left out. Without them the request,
+acknowledge and held-data crossings inside each engine were timed as ordinary ``clk`` to
+``ring_clk`` paths. It refuses a netlist whose clock ports drive registers with no tree between.
+
+.. list-table:: Worst slack per group on the final layouts (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup ``clk``
+     - Setup ``ring_clk``
+     - Path delay
+     - Hold ``clk``
+     - Hold ``ring_clk``
+   * - func, slow
+     - +2.7
+     - +2,091.2
+     - +62.7
+     - +34.1
+     - +36.3
+   * - func, fast
+     - +188.9
+     - +2,224.1
+     - +424.5
+     - +13.5
+     - +9.0
+   * - shift, slow
+     - +5,491.0
+     - +5,402.4
+     - +63.0
+     - +34.1
+     - +36.3
+   * - shift, fast
+     - +5,689.9
+     - +5,680.1
+     - +424.5
+     - +13.5
+     - +9.0
+
+The worst setup path ends at ``u_flow_table.u_bank1.u_macro/addr_in[0]``, the flow table address
+taken straight from ``pl_flow``. The path delay group holds the ring's held command words into the
+engines' pattern registers.
+
+Earlier layouts failed here. The placed netlists, with ideal clocks and no parasitics, gave -92.2 ps
+of setup from ``u_engine2/u_hit_queue.hit_valid`` to ``u_hit_merge.hit_offset[1]``, through seven
+hold buffers of 40 ps that the cluster's placement repair had put on the engine's ``hit_valid``
+pin. The cluster's first detailed route, with propagated clocks and no parasitics, missed hold by
+40.5 ps at ``u_ring_top.u_node.arrival_data`` and missed the shift mode's reset bound by 3,268 ps.
+The shift constraints bound ``rst_n`` to 909 ps with ``set_max_delay``, and that bound then also
+covered the reset gating into ``pl_ready``, whose output delay in shift is 4,000 ps::
+
+  909.00    909.00   max_delay
+  -4000.00  -3091.00  output external delay
+  -176.75   data arrival time (rst_n to pl_ready)
+  -3267.75  slack (VIOLATED)
+
+The final netlist has no timed path from ``rst_n`` to ``pl_ready``, so that miss is gone.
+
+Seen failing
+------------
+
+Each check was run once on a bad input, and ``make checks`` keeps these runs as results that must
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bad input
+     - Failure
+   * - ``scan_cut``
+     - the engine's netlist with the scan input of ``u_class_window.window[1014]`` left open
+     - chain 1 reads ``x`` after 1,024 shifts and never returns the marker, 703 flops short
+   * - ``four_state_no_reset``
+     - the cluster's RTL with ``rst_n`` and ``ring_rst_n`` never asserted
+     - ``pl_ready``, ``ring_out_valid`` and ``ring_out_first`` unknown from the first check on
+   * - ``utilization_tight``
+     - the engine's layout against a 40% bar
+     - 44.9% over the bar
+   * - ``cell_mix_tight``
+     - the engine's layout against a 1% bar
+     - SLVT 5.5% over the bar
+   * - ``m7_intrusion``
+     - the cluster's DEF with one 0.544 um M7 strap added at x = 25 um
+     - band 0 loses 10 tracks, and the bands hold 3,602, under a third of 10,807
+   * - ``cluster_floorplan_moved``
+     - the cluster's DEF with ``u_engine3`` moved 2 um east
+     - the channel between ``u_engine2`` and ``u_engine3`` is 13.664 um
+
+The skew check failed on the placed netlists with propagated clocks, where the clock ports drive
+every register with no tree between (``clk`` 1,820 ps from the mean). Its first version also
+failed on the first detailed route by counting a clock gate's enable as a port register
+(90.5 ps), and clock gates are now left out. Flat timing failed on the real misses above.
+
+Not checked
+-----------
+
+* No whole sign-off run was made, so ``make signoff`` has been tried as a dry run only.
+* The ECO revision has no layout and no sign-off configuration yet, so ``make signoff`` runs the
+  base levels only.
+* The skew bar is the sign-off command's bar for ASAP7 port registers, applied across the
+  boundary. The specification asks for the balance but gives no figure of its own.
+* The cluster's figures rest on the fakeram macros' typical timing view and abstract, so the flat
+  timing through them is an estimate.
