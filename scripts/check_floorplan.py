@@ -83,8 +83,10 @@ def read_def(path):
         name = re.search(r"- (\S+)", entry)
         if not name:
             continue
+        # connections come before the first property, routing points after it
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
         nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin)
-                                                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+                                                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return die, components, pins, special_layers, blockages, nets
 
 
