@@ -21,9 +21,10 @@ $(ENGINE_PLAN)/floorplan.tcl $(ENGINE_PLAN)/floorplan.mk: $(ENGINE_SYNTH)/synth.
 
 # The stock flow runs one step at a time. Each step below lists the project's
 # own files that it reads, so that a change there restarts the flow from it.
-ENGINE_STEP = $(MAKE) --no-print-directory -C $(ENGINE_BUILD) -f $(FLOW_HOME)/Makefile \
+ENGINE_MAKE = $(MAKE) --no-print-directory -C $(ENGINE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) PROJECT=$(PROJECT) ENGINE_BUILD=$(ENGINE_BUILD) \
-  NUM_CORES=$(THREADS) $(FLOW_TOOL) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(THREADS) $(FLOW_TOOL)
+ENGINE_STEP = $(ENGINE_MAKE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # DFFHQx4 has no scan twin. Scan flops and clock gates stay free here, so that
 # repairs can size those that the netlist holds; no other cell matches them.
@@ -67,6 +68,57 @@ $(ENGINE_RESULTS)/%.def: $(ENGINE_RESULTS)/%.odb $(PROJECT)/flow/common/write_vi
 
 ENGINE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's *xp* pattern bars with the other weak cells.
+LAYOUT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* HAxp*_ASAP7* \
+  DFFHQx4_ASAP7*
+ENGINE_LAYOUT_STEP = $(ENGINE_MAKE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+ENGINE_LAYOUT := $(ENGINE_FLOW)/layout.mk
+
+# clock tree, with setup and hold repaired behind it
+$(ENGINE_RESULTS)/4_1_cts.odb: $(ENGINE_RESULTS)/3_5_place_dp.odb $(ENGINE_LAYOUT) $(ENGINE_SDC) \
+  $(PROJECT)/flow/common/clock_tree_pre.tcl $(PROJECT)/flow/common/clock_tree_post.tcl
+	$(ENGINE_LAYOUT_STEP) do-4_1_cts do-4_cts
+
+# global route, with repair on its parasitics
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_1_cts.odb
+	$(ENGINE_LAYOUT_STEP) do-5_1_grt
+
+$(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(ENGINE_LAYOUT_STEP) do-5_2_route
+
+$(ENGINE_RESULTS)/5_3_fillcell.odb: $(ENGINE_RESULTS)/5_2_route.odb
+	$(ENGINE_LAYOUT_STEP) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The last repairs, on the routed database, then the final report, which
+# writes the DEF and netlist itself, and a SPEF for each corner.
+$(ENGINE_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/5_3_fillcell.odb $(PROJECT)/flow/common/routed_repair.tcl
+	$(ENGINE_LAYOUT_STEP) do-6_1_fill do-6_1_fill.sdc
+
+$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.v &: $(ENGINE_RESULTS)/6_1_fill.odb \
+  $(PROJECT)/flow/common/final_parasitics.tcl
+	$(ENGINE_LAYOUT_STEP) do-6_final.sdc do-6_report
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.def
+	$(ENGINE_LAYOUT_STEP) do-gds
+
+ENGINE_ROUTED := 4_1_cts 5_1_grt 5_2_route 6_1_fill
+
+# the ECO's 16 flops tried on the clock leaves beside the trackers
+$(ENGINE_BUILD)/eco_headroom.txt: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_FLOW)/eco_headroom.tcl
+	rm -f $@.partial
+	for corner in slow typical; do \
+	  $(ENGINE_STEP) run RUN_SCRIPT=$(ENGINE_FLOW)/eco_headroom.tcl RUN_LOG_NAME_STEM=eco_headroom_$$corner \
+	    VIEW_STEP=6_final ECO_SINKS='u_rule_tracker.*' HEADROOM_CORNER=$$corner HEADROOM_REPORT=$@.partial || exit 1; \
+	done
+	mv $@.partial $@
+
+.PHONY: engine-cts engine-grt engine-route engine-eco-headroom
+engine-eco-headroom: $(ENGINE_BUILD)/eco_headroom.txt
+engine-cts: $(ENGINE_RESULTS)/4_1_cts.def
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.def
+engine-route: $(addprefix $(ENGINE_RESULTS)/,$(addsuffix .def,$(ENGINE_ROUTED)) 6_final.def 6_final.gds)
+
 # placed timing at the slow corner, in func mode
 $(ENGINE_BUILD)/place_timing.txt: $(ENGINE_RESULTS)/3_5_place_dp.odb $(ENGINE_FLOW)/report_timing.tcl
 	$(ENGINE_STEP) run RUN_SCRIPT=$(ENGINE_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
@@ -78,10 +130,12 @@ engine-floorplan: $(ENGINE_RESULTS)/2_4_floorplan_pdn.def
 engine-gp: $(ENGINE_RESULTS)/3_3_place_gp.def
 engine-place: $(addprefix $(ENGINE_RESULTS)/,$(addsuffix .def,$(ENGINE_STAGES))) $(ENGINE_BUILD)/place_timing.txt
 
-# make engine-restart FROM=3_3_place_gp reruns that step and every later one
+# make engine-restart FROM=3_3_place_gp reruns that step and every later one,
+# through placement or, with GOAL=engine-route, through the GDS
+GOAL ?= engine-place
 engine-restart:
 	rm -f $(ENGINE_RESULTS)/$(FROM).odb
-	$(MAKE) engine-place
+	$(MAKE) $(GOAL)
 
 # a small picture of the placement
 $(BUILD)/dpi_engine_place.png: $(ENGINE_RESULTS)/3_5_place_dp.def $(PROJECT)/flow/common/picture.tcl
@@ -89,8 +143,14 @@ $(BUILD)/dpi_engine_place.png: $(ENGINE_RESULTS)/3_5_place_dp.def $(PROJECT)/flo
 	  openroad -no_splash -exit $(PROJECT)/flow/common/picture.tcl > $(ENGINE_BUILD)/picture.log 2>&1
 	convert $(ENGINE_BUILD)/place_full.png -colors 8 $@
 
+# and of the routed engine, wires shown
+$(BUILD)/dpi_engine_route.png: $(ENGINE_RESULTS)/6_final.def $(PROJECT)/flow/common/picture.tcl
+	PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(ENGINE_BUILD)/route_full.png PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PROJECT)/flow/common/picture.tcl > $(ENGINE_BUILD)/picture_route.log 2>&1
+	convert $(ENGINE_BUILD)/route_full.png -colors 8 $@
+
 .PHONY: engine-picture
-engine-picture: $(BUILD)/dpi_engine_place.png
+engine-picture: $(BUILD)/dpi_engine_place.png $(BUILD)/dpi_engine_route.png
 
 # CI: the flow through global placement, held to its constraints, macros and supplies
 ENGINE_MODES := func shift

@@ -3,7 +3,8 @@ design = "designs/dpi_engine.json"
 
 [files]
 synth = "build/dpi_engine/synth/synth.v"
-def = "build/dpi_engine/results/asap7/dpi_engine/base/3_5_place_dp.def"
+def = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.def"
+gds = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,10 +17,32 @@ foreach line [split $sdc_messages \n] {
 with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+# The router's timer lists an endpoint that only a set_max_delay bounds, such
+# as the first stage of a reset synchronizer, as unconstrained. Sign-off times
+# it, so such an endpoint passes when its worst path ends at that bound.
+proc max_delay_only {name} {
+  with_output_to_variable report { report_checks -to [get_pins $name] -path_delay max }
+  regexp {max_delay} $report
+}
+set heading ""
+set open_endpoints {}
 foreach line [split $setup_messages \n] {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {unconstrained endpoints} $line]} {
+    set heading $line
+  } elseif {$heading ne "" && [regexp {^\s} $line]} {
+    if {![max_delay_only [string trim $line]]} {
+      lappend open_endpoints $line
+    }
+  } else {
+    set heading ""
     lappend failures "check_setup: $line"
   }
+}
+foreach line $open_endpoints {
+  lappend failures "check_setup: unconstrained endpoint [string trim $line]"
 }
 
 # macros: fixed, turned only as the floorplan allows, inside the core and apart

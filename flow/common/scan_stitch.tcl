@@ -110,6 +110,31 @@ proc free_output {block name} {
   }
 }
 
+# A buffer beside a scan output, so that the port has a driver of its own and
+# the chain's last flop drives only its logic. Without SCAN_PORT_BUFFER the
+# port takes the flop's output directly.
+proc port_buffer {block net port} {
+  if {![info exists ::env(SCAN_PORT_BUFFER)]} {
+    return $net
+  }
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set name [string map {\[ _ \] {}} $port]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $buffered
+    }
+  }
+  set pin [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 # Chains by clock port, one vertical stripe each. A chain runs up the west half
 # of its stripe and back down the east half, to start and end near the pins.
 set longest $::env(SCAN_MAX_FLOPS)
@@ -157,11 +182,16 @@ foreach {port chains} $::env(SCAN_CHAINS) {
     }
     set out "scan_out\[$chain\]"
     free_output $block $out
-    [$block findBTerm $out] connect $previous
+    [$block findBTerm $out] connect [port_buffer $block $previous $out]
     lappend report "scan: chain $chain on $port, $length flops"
   }
   if {$position != [llength $list]} {
     error "scan: [expr {[llength $list] - $position}] flops on $port left out"
   }
+}
+
+# supplies of the port buffers
+if {[info exists ::env(SCAN_PORT_BUFFER)]} {
+  global_connect
 }
 puts [join $report \n]

@@ -33,9 +33,14 @@ export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7 8} ring_clk 9
 export SCAN_MAX_FLOPS = 984
 export SCAN_SYNCHRONIZER_FIRST = *.stage1*
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # the enable stays free in the flow, so that shift paths are timed too
 export SCAN_EN_FREE = 1
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree, routing and finishing, kept apart so that a change there
+# restarts the flow from the clock tree
+include $(PROJECT)/flow/dpi_engine/layout.mk

@@ -22,6 +22,10 @@ TAP_DISTANCE = 25.0
 # scan flop for each plain flop of the netlist
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
+# The SRAMs' M4 pins lie on M4 tracks (0.048 um apart) only where the
+# macro's y is a multiple of that pitch. With the rows that makes 2.16 um.
+MACRO_Y_STEP = 2.160
+
 # rows are cut this far from every macro
 ROW_HALO = 2.0
 # a row piece between facing pin edges must hold taps
@@ -154,8 +158,8 @@ def main():
 
     context_width, context_height = sizes[CONTEXT]
     table_width, table_height = sizes[CLASS_TABLE]
-    middle = snap_down(low + (side - context_height) / 2, ROW)
-    north = snap_down(high - table_height - low, ROW) + low
+    middle = snap_down(low + (side - context_height) / 2, MACRO_Y_STEP)
+    north = snap_down(high - table_height, MACRO_Y_STEP)
     channel = snap_up(SHORTEST_ROW_PIECE + 2 * ROW_HALO, SITE)
     pair_gap = snap_up(2 * ROW_HALO, SITE)
     tables = []
