@@ -143,8 +143,8 @@ them, and the fourth changed how the core reset is taken.
      - Already in the design. The outgoing trackers wait in the staging flops and are written in the first cycle after E3
        without a half 1 read, one or two cycles after it. A change back to the flow saved at the change before takes its
        trackers from the staging flops. No flow change costs more than two cycles.
-     - the ``trackers`` run, with runs of one, two and three groups between flow changes and the next flow new or the first one
-       again, and the duty of the ``workload`` run
+     - the ``interleave`` run, with 48 sequences at full rate of runs of one, two and three groups between flow changes and the
+       next flow new or the first one again, each held to the flow-change cost
    * - DR20
      - ``rst_n`` falls 250 ps before an edge of ``clk`` while a beat is offered. ``pl_ready``, gated by the asynchronously
        asserted reset, falls about 200 ps before the edge, but the neighbour may take 365 ps from it to its flops, which can then

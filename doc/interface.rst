@@ -36,7 +36,8 @@ Core reset alone
    those edges is lost, and a hit taken on them is a hit of the traffic before the reset. ``pl_ready`` rises again after the 259th
    rising edge after ``rst_n`` rises: three cycles for the synchronizer and the port stage, and 256 while the flow table and slot map
    are written. Ring commands addressed to any node complete at once with the error bit set and write nothing while the core is in
-   reset. The ring keeps running.
+   reset. The ring keeps running. After power-up the ports are undefined until edge 3 of the first reset, and what they show on
+   those edges is no transfer.
 
 Ring reset alone
    Clears the ring nodes' framing and handshake state. A command held in a node when the reset falls is lost and never applied in part.
@@ -226,8 +227,9 @@ A command is a header followed by one data word, the next valid word after the h
 A node passes words that are not for it to its output two ``ring_clk`` cycles later, unchanged. It takes a command for itself off the
 ring, carries it out through a request/acknowledge handshake with the core, and then sends the header, with done or error set,
 and the data word, which on a read carries the value read. The error bit is set, and nothing written, for an address outside the
-space, a write to a read-only register, a read sent to node 7, or any command while the core is in reset. Done and error are ORed
-into the header, so a write to node 7 returns done from the engines that took it.
+space, a write to a read-only register, a read sent to node 7, or any command while the core is in reset. The data word of a reply
+with the error bit set carries no value: it may be zero or the word that was sent. Done and error are ORed into the header, so a
+write to node 7 returns done from the engines that took it.
 
 A node that is still busy with its last command when another command for it arrives drops the new command, returns nothing for it,
 and counts it in its status register 0. A header that is not followed by its data word before the next header is dropped the same way.

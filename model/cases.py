@@ -162,7 +162,7 @@ class Case:
 
     def ring(self, write, node, space, address, data=0, *, spacing=None, data_delay=1,
              header_only=False, dropped=False, after_release=0, optional=False, alternative=None,
-             value_range=None, apply=True, concurrent=False):
+             value_range=None, apply=True, concurrent=False, either=False):
         """Sends one ring command and states the response that must come back for it."""
         header = dm.header(write, node, space, address)
         broadcast_write = write and node == dm.NODE_BROADCAST
@@ -189,7 +189,7 @@ class Case:
             word.put(64, 32, response).put(96, 32, low).put(128, 32, high).put(160, 3, check)
             legal = spacing >= minimum and data_delay <= 4
             word.put(164, 1, optional).put(166, 1, legal or after_release > 0)
-            word.put(167, 1, broadcast_write)
+            word.put(167, 1, broadcast_write).put(196, 1, either)
         word.put(165, 1, header_only).put(168, 16, spacing).put(184, 4, data_delay)
         word.put(188, 8, after_release)
         self.words.append(word)
@@ -259,11 +259,16 @@ class Case:
         """States the engine that the next miss goes to, and the flows that it holds then."""
         self.model.announce_miss(engine, held)
 
-    def core_reset(self, flow=None, data=None):
-        """Asserts rst_n just before an edge, offering a beat that must not be taken."""
+    def core_reset(self, flow=None, data=None, before_ps=100, busy=False):
+        """Asserts rst_n `before_ps` before an edge, offering a beat that the reset must clear.
+
+        With `busy`, pl_ready and hit_valid must both be high as rst_n falls.
+        """
         if self.ring_pending:
             raise dm.ModelError(f"{self.name}: core reset with a ring command in flight")
-        word = Word(OP_CORE_RESET)
+        if not 1 <= before_ps < 909:
+            raise ValueError("rst_n falls inside one period of clk")
+        word = Word(OP_CORE_RESET).put(208, 16, before_ps).put(201, 1, busy)
         if flow is not None:
             data = list(data) + [IDLE] * (16 - len(data))
             beat_fields(word, flow, data, 16, True, False, False)
@@ -457,6 +462,24 @@ def interleave():
     for index in range(24):
         case.beat(x, noise(4), True, True, close=True, measure=5)
     case.duty(5, slack=2)
+    case.wait(40)
+
+    # A two-group run between two changes, then a run of one to three groups or the first flow
+    # again, at full rate. Each change falls between an a b and a c d of the flow that resumes,
+    # so its trackers and window must both come back through the context macros.
+    w = resident(0, 3)
+    rotation = [x, y, z, w]
+    for index in range(48):
+        first, second, third = (rotation[(index + k) % 4] for k in range(3))
+        middle = 5 + index % 4
+        groups = index // 4 % 4
+        case.beat(first, noise(14) + [a, b], True, False, measure=6)
+        case.beat(first, [c, d] + noise(12) + [a, b], False, True, measure=6)
+        case.beat(second, [c, d] + noise(middle - 4) + [a, b], True, True, measure=6)
+        if groups:
+            case.beat(third, [c, d] + noise(4 * groups - 2), True, True, measure=6)
+        case.beat(first, [c, d, a, b] + noise(10) + [a, b], True, True, measure=6)
+    case.duty(6, slack=2)
     case.drain()
     case.end()
     return case
@@ -703,6 +726,153 @@ def swaps():
             for flow in checks:
                 timed_check(flow)
     case.drain()
+
+    # Forty flows of engine 0 and ten of each other engine leave an a b and are then made the
+    # least recently used ones, and so does every flow that a timed check has used since. A
+    # one-beat packet of the engine's next victim, completing that a b with a c d, is taken 0 to
+    # 12 cycles before a miss steered into the engine, which puts it on each cycle around the
+    # victim query. The other engines are held on their hit queues, so the miss goes there.
+    armed = {}
+    for slot in range(64):
+        for engine in range(4):
+            flow = resident_in(engine, slot)
+            if slot < (40 if engine == 0 else 10):
+                armed.setdefault(engine, []).append(flow)
+                case.packet(flow, place(16, {3: c, 14: a, 15: b}))
+            else:
+                case.packet(flow, [IDLE, c, IDLE, IDLE])
+    case.drain()
+    for offset in range(13):
+        engine = offset % 4
+        victim = resident_in(engine, case.model.victim(engine))
+        assert victim in armed[engine], f"flow {victim} is not one that left an a b"
+        case.hit_ready(READY_RANDOM, 0)
+        stalling = [resident_in(other, 40) for other in range(4) if other != engine]
+        for flow in stalling:
+            case.packet(flow, [z] * 16)
+            case.packet(flow, [z] * 16)
+        for other in range(4):
+            if other != engine:
+                for slot in (41, 42):
+                    case.packet(resident_in(other, slot), quiet)
+        case.wait(20)
+        case.beat(victim, place(16, {0: c, 1: d}), True, True)
+        flows = case.model.engine_flows(engine)
+        case.announce_miss(engine)
+        incoming = spilled.pop(0)
+        case.packet(incoming, place(16, {5: c}), gap=offset)
+        spilled.extend(flow for flow in flows if case.model.resident_engine(flow) is None)
+        case.wait(SWAP_GAP)
+        case.hit_ready(READY_ALWAYS)
+        timed_check(victim)
+        timed_check(incoming)
+        armed[engine].append(incoming)
+        case.drain()
+
+    # The same race with the victim's beat held in the dispatch register. Engines 1 to 3 are
+    # filled with one-group beats of twelve hits each, which the shared hit port drains slowly,
+    # and engine 0 with 16-byte beats, so none has a free credit. The victim's beat then waits
+    # for a credit of engine 0 while the miss behind it asks engine 0 (ties go to the lowest
+    # number) for a victim. The size of the beat ahead of it sweeps the wait.
+    streaming = [[resident_in(engine, slot) for slot in range(44, 48)] for engine in range(4)]
+    for trial in range(4):
+        victim = resident_in(0, case.model.victim(0))
+        assert victim in armed[0], f"flow {victim} is not one that left an a b"
+        for beat in range(16):
+            for engine in (1, 2, 3):
+                case.beat(streaming[engine][beat % 4], [z] * 4, True, True)
+        for beat in range(6):
+            case.beat(streaming[0][beat % 4], place(16, {3: c}), True, True)
+        case.beat(streaming[0][2], place(4 + 4 * trial, {1: c}), True, True)
+        case.beat(victim, place(16, {0: c, 1: d}), True, True)
+        flows = case.model.engine_flows(0)
+        case.announce_miss(0, held=streaming[0])
+        incoming = spilled.pop(0)
+        case.packet(incoming, place(16, {5: c}))
+        spilled.extend(flow for flow in flows if case.model.resident_engine(flow) is None)
+        case.wait(SWAP_GAP)
+        timed_check(victim)
+        timed_check(incoming)
+        armed[0].append(incoming)
+        case.drain()
+
+    # The same in every engine, four rounds each: a flow's last hit is held behind three hits of
+    # two other flows while hit_ready is low, its slot is then taken by a miss, and its new
+    # connection is steered to the next engine. Three hits ahead move the held hit to a new place
+    # in its engine's buffer in each round, so all four places are tried.
+    def single_hit(flow):
+        config = case.model.engines[case.model.resident_engine(flow)]
+        for data in (place(16, {2: c, 3: d, 8: a, 9: b}), place(16, {6: c, 7: d})):
+            context = case.model.contexts[flow].copy()
+            if sum(len(dm.step(context, config.class_vector(v), config)) for v in data) == 1:
+                return data
+        raise dm.ModelError(f"no one-hit packet for flow {flow}")
+
+    for engine in range(4):
+        for turn in range(4):
+            for slot in sorted(case.model.empty[engine]):
+                case.packet(resident_in(engine, slot), quiet)
+            leaving = resident_in(engine, 20 + turn)
+            ahead = [resident_in(engine, 24 + turn), resident_in(engine, 28 + turn)]
+            case.drain()
+            case.hit_ready(READY_RANDOM, 0)
+            held = 0
+            for flow in [ahead[0], ahead[1], ahead[0]]:
+                held += len(case.packet(flow, single_hit(flow)))
+            hits = case.packet(leaving, place(16, {5: a, 6: b, 9: c, 10: d}), close=True)
+            assert held == 3 and len(hits) == 1
+            case.wait(30)
+            assert case.model.victim(engine) == case.model.location[leaving][1]
+            steer_known(engine)
+            case.announce_miss(engine)
+            case.packet(spilled.pop(0), place(16, {5: c}))
+            case.wait(SWAP_GAP)
+            steer_known((engine + 1) % 4)
+            case.announce_miss(0)
+            hits = case.packet(leaving, place(16, {2: a, 3: b, 6: c, 7: d}))
+            assert len(hits) == 1
+            case.wait(60)
+            case.hit_ready(READY_ALWAYS)
+            case.drain()
+
+    # A flow closes in engine 0 with its last hit, at offset 9000, held in the cluster behind two
+    # hits of another flow. Its slot is then the only empty one, so a miss evicts it. Engine 0 is
+    # held on its hit queue, so the flow's next packet, a new connection, goes to another engine.
+    # Its hit at offset 7 must leave after the one at 9000, whichever engine the merge serves
+    # first.
+    for slot in sorted(case.model.empty[0]):
+        case.packet(resident_in(0, slot), quiet)
+    closing = resident_in(0, 50)
+    other = resident_in(0, 51)
+    start = case.model.contexts[closing].counter
+    while start < 8990:
+        length = min(1024, 8990 - start)
+        case.packet(closing, filler(length))
+        start += length
+    case.drain()
+    case.hit_ready(READY_RANDOM, 0)
+    ahead = case.packet(other, place(16, {2: c, 3: d, 8: a, 9: b, 12: c, 13: d}))
+    assert 2 <= len(ahead) <= 3
+    hits = case.packet(closing, place(16, {5: a, 6: b, 9: c, 10: d}), close=True)
+    assert [hit.offset for hit in hits] == [9000]
+    case.wait(30)
+    closing_slot = case.model.location[closing][1]
+    assert case.model.victim(0) == closing_slot
+    case.announce_miss(0)
+    case.packet(spilled.pop(0), place(16, {5: c}))
+    assert case.model.resident_engine(closing) is None
+    case.wait(SWAP_GAP)
+    stalling = resident_in(0, 40)
+    case.packet(stalling, [z] * 16)
+    case.packet(stalling, [z] * 16)
+    for slot in (41, 42):
+        case.packet(resident_in(0, slot), quiet)
+    case.wait(20)
+    hits = case.packet(closing, place(16, {2: a, 3: b, 6: c, 7: d}))
+    assert [hit.offset for hit in hits] == [7]
+    case.wait(60)
+    case.hit_ready(READY_ALWAYS)
+    case.drain()
     case.end()
     return case
 
@@ -883,6 +1053,40 @@ def resets():
     for flow in flows:
         case.packet(flow, [a, b] * 4)
     case.drain()
+
+    # core resets at other phases of clk, each falling while a beat is offered with pl_ready high
+    # and hits wait with hit_valid and hit_ready high, so both ports may move only with the edge
+    for before_ps in (250, 30, 700):
+        case.hit_ready(READY_RANDOM, 0)
+        for flow in flows[:4]:
+            case.packet(flow, [a, b, a, b])
+        case.wait(30)
+        case.hit_ready(READY_ALWAYS)
+        case.wait(1)
+        case.core_reset(resident(2, 7), [a, b] * 8, before_ps=before_ps, busy=True)
+        case.wait(20)
+        case.core_release()
+        case.configure(**patterns)
+        for flow in flows:
+            case.packet(flow, [b, a, IDLE, b] * 4)
+        case.drain()
+
+    # A matcher write meets a short core reset, a little later each time. It answers
+    # done or error, and an error may carry zero for the data word. It is carried out whole
+    # after the reset, or cleared by it, or not at all, so the register reads back as the new
+    # value or as zero and never as an older write.
+    for delay in range(0, 48, 2):
+        value = 0x1000 + delay
+        case.write(1, dm.SPACE_MATCHER, 2 * 9, value, either=True, apply=False, concurrent=True,
+                   alternative=0)
+        case.wait(delay)
+        case.core_reset()
+        case.core_release()
+        case.wait_ring()
+        case.read(1, dm.SPACE_MATCHER, 2 * 9, alternative=value)
+        case.wait_ring()
+        case.write(1, dm.SPACE_MATCHER, 2 * 9, 0, apply=False)
+        case.wait_ring()
     case.end()
     return case
 

@@ -8,10 +8,14 @@ module dpi_cluster_tb;
   localparam int SCAN_CHAINS = 46;
   localparam int MAX_ERRORS = 10;
 
-  // pl_ready must stay low for the synchronizer and the table pass, and is allowed 4 more
-  // cycles to rise before the bench calls the port stuck
-  localparam longint RESET_QUIET = 2 + 256;
+  // pl_ready must stay low for the synchronizer, the port stage and the table pass, and is
+  // allowed 4 more cycles to rise before the bench calls the port stuck
+  localparam longint RESET_QUIET = 3 + 256;
   localparam longint RESET_GRACE = 4;
+
+  // A core reset passes a two-flop synchronizer and the port flops, so transfers may still
+  // complete on the first four rising edges after rst_n falls
+  localparam int RESET_OPEN_EDGES = 4;
 
   localparam logic [7:0] OP_HEADER = 8'h01;
   localparam logic [7:0] OP_BEAT = 8'h02;
@@ -37,6 +41,9 @@ module dpi_cluster_tb;
   logic ring_clk;
   logic rst_n;
   logic ring_rst_n;
+
+  // the ports are undefined at power-up until the first reset has reached them
+  bit released_once = 1'b0;
   real period_ns;
   real clk_high_ns;
   real clk_low_ns;
@@ -44,8 +51,10 @@ module dpi_cluster_tb;
   real ring_low_ns;
   real ring_high_ns;
   real ring_sample_ns;
+  real rise_ns;
   longint cycle;
   longint ring_edge;
+  int reset_edges;
 
   // ports
   logic pl_valid;
@@ -145,6 +154,7 @@ module dpi_cluster_tb;
   longint ring_release_edge;
 
   int errors;
+  int edge_faults;
   bit finished;
 
   // reporting
@@ -155,6 +165,10 @@ module dpi_cluster_tb;
       finished = 1'b1;
       $display("hits taken %0d, lost to core reset %0d, beats %0d, cycles %0d", hits_taken,
                hits_lost, beats_sent, cycle);
+      if (edge_faults > 1) begin
+        $display("ERROR: pl_ready or hit_valid changed away from a rising edge of clk %0d times",
+                 edge_faults);
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -186,8 +200,11 @@ module dpi_cluster_tb;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     sample_ns = clk_low_ns - 0.05;
+    rise_ns = 0.0;
     forever begin
-      #(clk_low_ns) clk = 1'b1;
+      #(clk_low_ns);
+      rise_ns = $realtime;
+      clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
     end
   end
@@ -357,9 +374,20 @@ module dpi_cluster_tb;
       @(negedge clk);
       hit_ready = next_ready();
       #(sample_ns);
-      if (!rst_n) begin
+      if (!rst_n && reset_edges >= RESET_OPEN_EDGES) begin
         if (hit_valid !== 1'b0 || pl_ready !== 1'b0) begin
-          fail("pl_ready or hit_valid high during core reset");
+          fail($sformatf("pl_ready %b, hit_valid %b at the edge %0d after rst_n fell", pl_ready,
+                         hit_valid, reset_edges + 1));
+        end
+        stalled = 1'b0;
+      end else if (!rst_n) begin
+        // a hit taken on these edges belongs to the traffic before the reset
+        if (pl_ready === 1'b1 && pl_valid) begin
+          $display("cycle %0d: a beat was taken on edge %0d after rst_n fell", cycle + 1,
+                   reset_edges + 1);
+        end
+        if (hit_valid === 1'b1 && hit_ready && released_once) begin
+          take_hit(hit_flow, hit_rule, hit_offset);
         end
         stalled = 1'b0;
       end else begin
@@ -381,10 +409,31 @@ module dpi_cluster_tb;
     end
   end
 
+  always @(posedge rst_n) begin
+    released_once = 1'b1;
+  end
+
+  initial reset_edges = 0;
   always @(negedge rst_n) begin
-    #0.02;
-    if (pl_ready !== 1'b0 || hit_valid !== 1'b0) begin
-      fail("pl_ready or hit_valid still high after rst_n fell");
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  // The neighbours sample pl_ready and hit_valid with their own flops on clk, so both may change
+  // only with a rising edge, never at a reset that falls inside the period. After the first such
+  // change the others are only counted, so that the rest of the run is still checked.
+  always @(pl_ready or hit_valid) begin
+    if ($realtime > 0.0 && $realtime != rise_ns) begin
+      if (edge_faults == 0) begin
+        fail($sformatf("pl_ready %b, hit_valid %b changed %0.3f ns after the last rising edge of clk",
+                       pl_ready, hit_valid, $realtime - rise_ns));
+      end
+      edge_faults++;
     end
   end
 
@@ -480,6 +529,14 @@ module dpi_cluster_tb;
     return op[167] ? 60 : 30;
   endfunction
 
+  // bit 196 of a command lets a reset that catches it in flight answer with error instead of done
+  function automatic bit header_expected(input logic [31:0] header, input logic [255:0] op);
+    if (op[196]) begin
+      return (header | 32'h0C00_0000) == (op[95:64] | 32'h0C00_0000) && (header[27] ^ header[26]);
+    end
+    return header == op[95:64];
+  endfunction
+
   initial begin : ring_monitor
     logic [255:0] op;
     bit want_data;
@@ -510,7 +567,7 @@ module dpi_cluster_tb;
         if (ring_out_first) begin
           while (expect_head != expect_tail
                  && stim[expect_index[expect_head % QUEUE_DEPTH]][164]
-                 && ring_out_data != stim[expect_index[expect_head % QUEUE_DEPTH]][95:64]) begin
+                 && !header_expected(ring_out_data, stim[expect_index[expect_head % QUEUE_DEPTH]])) begin
             expect_head++;
           end
           if (expect_head == expect_tail) begin
@@ -518,7 +575,7 @@ module dpi_cluster_tb;
             want_data = 1'b0;
           end else begin
             answered = stim[expect_index[expect_head % QUEUE_DEPTH]];
-            if (ring_out_data != answered[95:64]) begin
+            if (!header_expected(ring_out_data, answered)) begin
               fail($sformatf("ring command %h: response header %h, expected %h", answered[31:0],
                              ring_out_data, answered[95:64]));
             end
@@ -684,10 +741,43 @@ module dpi_cluster_tb;
     end
   endtask
 
+  // rst_n falls the given time before a rising edge, with the beat offered from the falling
+  // edge before, or from the fall itself when that comes in the high phase. It stays low at
+  // least until the edges that may still complete a transfer have passed.
+  task automatic reset_core(input logic [255:0] op);
+    real before_ns;
+    real delay_ns;
+    before_ns = real'(op[223:208]) / 1000.0;
+    delay_ns = clk_low_ns - before_ns;
+    if (delay_ns < 0.0) begin
+      delay_ns += period_ns;
+    end
+    if (op[200] && before_ns <= clk_low_ns) begin
+      drive_beat(op);
+    end
+    #(delay_ns);
+    if (op[200] && before_ns > clk_low_ns) begin
+      drive_beat(op);
+    end
+    if (op[201] && (pl_ready !== 1'b1 || hit_valid !== 1'b1)) begin
+      fail($sformatf("pl_ready %b, hit_valid %b as rst_n falls, where this case needs both high",
+                     pl_ready, hit_valid));
+    end
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    drive_idle();
+    repeat (RESET_OPEN_EDGES - 1) @(posedge clk);
+    epoch++;
+    skip_epoch();
+    @(negedge clk);
+  endtask
+
   initial begin : sequencer
     logic [255:0] op;
     int index;
     errors = 0;
+    edge_faults = 0;
     finished = 1'b0;
     epoch = 0;
     epoch_taken = 0;
@@ -757,15 +847,7 @@ module dpi_cluster_tb;
           ready_percent = int'(op[15:8]);
         end
         OP_CORE_RESET: begin
-          if (op[200]) begin
-            drive_beat(op);
-          end
-          #(clk_low_ns - 0.1);
-          rst_n = 1'b0;
-          epoch++;
-          skip_epoch();
-          @(negedge clk);
-          drive_idle();
+          reset_core(op);
         end
         OP_CORE_RELEASE: begin
           rst_n = 1'b1;
