@@ -460,7 +460,10 @@ R5), and the floorplan script derives the side from that area:
      - 26,244, a side of 162.00 um
 
 The die adds a margin of 1.08 um on each side, for a side of 164.16 um. Placement measures 43.9% utilization before the clock
-tree and routing growth.
+tree and routing growth, and the routed engine 44.9%, because routing grew the cells by less than the 15% allowed above.
+
+The outlines are frozen with the RTL. The engine is 164.16 by 164.16 um (26,948.5 um2) and the cluster 691.632 by 345.870 um
+(239,214.8 um2), and both join the specification's limits as goals.
 
 The cluster is a 2:1 rectangle of four engine sides and three channels by half of that. The channels are 11.664 um, the largest
 width under 12 um that keeps the engines' pins on the cluster's track grid, so the die is 4 x 164.16 + 3 x 11.664 = 691.632 um by

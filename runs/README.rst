@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow run that decided something. Slack is setup slack at the slow corner in
 ``func`` mode with 5% OCV and 27 ps uncertainty, with ideal clocks and placement parasitics
-until the clock tree exists. Hold, overflow and DRC are not measured before routing. The record
+until the clock tree exists, and from the sign-off command's extraction once routed. Hold, overflow and DRC are not measured before routing. The record
 of each run gives its paths, diagnosis and the fix that followed.
 
 .. list-table::
@@ -97,3 +97,25 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - -
      - `testbench and mutants <testbench.rst>`_
+   * - R8
+     - engine
+     - 914a606
+     - GDS
+     - +31.8
+     - 0
+     - +13.0 ps at FF, 2,395 hold buffers
+     - none
+     - 0 from the router
+     - 164.16 um square, 44.9% utilization, 51,221 cells
+     - `engine layout <engine_route.rst>`_
+   * - R9
+     - engine
+     - 914a606
+     - whole sign-off run, 26 checks passed, 3 failed
+     - +31.8
+     - 0
+     - +13.0 ps at FF
+     - none
+     - none judged, LVS clean
+     - as R8
+     - `engine layout <engine_route.rst>`_

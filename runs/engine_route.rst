@@ -1,0 +1,121 @@
+Engine layout and first whole sign-off run
+==========================================
+
+Run R8 (commit 914a606, ``make engine-route``, 8 threads) took the engine from synthesis of the RTL
+with synchronized resets through placement, clock tree, global and detailed route, a routed repair
+step and the GDS merge in 5 minutes 45 seconds. The clock tree onwards takes 2 minutes, and a
+repeat gave the same ``6_final.def`` byte for byte. Run R9 is the first whole ``signoff run`` of
+that layout, at 3 jobs, which took 80 minutes.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 164.16 x 164.16 um (26,949 um2), core 162.0 um square
+   * - Cells
+     - 45,176 synthesized, 48,946 placed, 51,221 routed (SLVT 7.1%)
+   * - Utilization (cells, taps and macros over the core)
+     - 44.0% placed, 44.9% routed
+   * - Hold buffers
+     - 2,395 (1,803 after the tree, 515 at global route, 77 in the routed repair)
+   * - Clock tree
+     - leaves of at most 24 sinks, LVT BUFx8 to BUFx16f, wire estimates on M5, skew bound 30 ps
+   * - Global route
+     - no overflow
+   * - Router violations
+     - 0
+   * - Wire length
+     - 486 mm, M2 to M6
+
+The SRAM clock pins stay on the tree as ordinary sinks. Taking them off before the tree and
+hanging them on the register tree afterwards was tried: the ungated tree has no leaf near the
+SRAMs, so they were clocked about 110 ps after the registers and hold took 2,302 buffers against
+1,891. Left on the tree, their routed clock pins arrive at 227 to 240 ps against a register mean
+of 233 ps at SS.
+
+The tracker state flops sit on ten gated leaves of 21 to 24 sinks each. With all 16 of the ECO's
+flops put on the one leaf nearest the reserved area, that leaf's clock slew rises from 21 to 52 ps
+at TT (limit 60) and its latency by about 19 ps at SS; spread over the neighbouring leaves they
+cost far less (``make engine-eco-headroom``).
+
+Fixes in this run
+-----------------
+
+* The 64x256 SRAMs sat at y = 58.59 um, which puts their M4 pins off the M4 tracks, and global
+  routing stopped with DRT-0073. Macro positions are now snapped to 2.16 um in y.
+* Sign-off's port buffer check failed on ``scan_out[7]`` and ``scan_out[8]``. Scan stitching now
+  puts a buffer on each scan output.
+* Hold cells that drive SRAM inputs over long wires broke the slew limit once routed. A routed
+  repair step times the routed database on extracted wires, repairs slew and hold, reroutes what
+  it touched and refills.
+
+Sign-off, run R9
+----------------
+
+26 checks passed, three failed, five were not applicable (frozen, antenna, rebuilt, levels,
+faults). Lines from the report::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  crossings    9 of 9 items passed
+  FAIL  gatesim      0 of 24 items passed
+  FAIL  mutants      1 of 2 items passed
+  ERROR record       0 of 1 items passed
+
+.. list-table:: Slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +31.8
+     - +33.7
+   * - func, TT
+     - +149.0
+     - +23.2
+   * - func, FF
+     - +190.8
+     - +13.0
+   * - shift, SS
+     - +71.6
+     - +33.7
+   * - shift, FF
+     - +431.5
+     - +13.0
+
+The worst setup path at SS is the tracker loop, from ``u_context_store.e3_change`` to
+``u_rule_tracker.state[106]``. The worst hold path at FF is a scan path inside the ingress queue.
+Clock insertion is 216 ps at SS, 163 at TT and 133 at FF, skew 31.5 ps, skew at the port
+registers 12.1 ps (limit 45.5), clock slew 34 ps at TT (limit 60). Static IR drop is 0.63% on VDD
+and 0.60% on VSS (limit 1.2%), power 36 mW on the workload at TT, of which the SRAMs' stated
+figures give 30.6 mW. Paths and power through the SRAMs are estimates, because their views are
+typical only. DRC ran on 58 of the 289 windows that the command draws, with no marker in a rule
+that stock blocks pass and 30,329 in 12 rules that they break too.
+
+Misses
+------
+
+* gatesim: every run failed from the all-ones start, with an extra hit in cycle 1. Since the
+  core reset is taken through a synchronizer, ``hit_valid`` is not low until the third edge of the
+  first reset, and the testbench judged it from the first. The interface now says that the ports
+  are undefined at power-up until then, and the testbench judges hits during a reset only after a
+  first release. Three runs from all ones on the synthesized netlist then passed in the simulator
+  that sign-off uses; the sign-off command has not been run again.
+* mutants: 20 of 30 caught at the engine level (bar 26), 17 of 20 in control logic (bar 14). The
+  survivors are in the victim choice of ``slot_lru`` (a pinned slot), the ring node's spacing and
+  drop counter, a class table address bit, a matcher position and the pattern registers. The
+  cluster's testbench never drives those cases through the engine's pins, so an engine-level
+  testbench is needed.
+* record: this was the first whole run, so ``runs/signoff.csv`` has no row yet.
