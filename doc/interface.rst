@@ -36,7 +36,8 @@ Core reset alone
    those edges is lost, and a hit taken on them is a hit of the traffic before the reset. ``pl_ready`` rises again after the 259th
    rising edge after ``rst_n`` rises: three cycles for the synchronizer and the port stage, and 256 while the flow table and slot map
    are written. Ring commands addressed to any node complete at once with the error bit set and write nothing while the core is in
-   reset. The ring keeps running. After power-up the ports are undefined until edge 3 of the first reset, and what they show on
+   reset. The ring keeps running. A write whose handshake with the core meets a core reset is answered with done or error, and
+   the register then reads as the written value or as its reset value, never as an older one. After power-up the ports are undefined until edge 3 of the first reset, and what they show on
    those edges is no transfer.
 
 Ring reset alone

@@ -103,3 +103,9 @@ reason = "outside resets, asserted asynchronously and released through the reset
 scheme = "static"
 from = ["engine_id"]
 reason = "tied to the engine's number at the cluster"
+
+# the engine's own pins, driven in ways that the cluster never does
+[[extra_bench]]
+top = "dpi_engine_tb"
+files = ["tb/dpi_engine_tb.sv"]
+plusargs = ["+test=victims", "+test=lru", "+test=patterns", "+test=limits", "+test=ring_node", "+test=drop_count"]
