@@ -2,7 +2,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = dpi_cluster
 export DESIGN_NICKNAME = dpi_cluster
 
-CLUSTER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export CLUSTER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
 CLUSTER_BUILD ?= $(PROJECT_ROOT)/build/dpi_cluster
 ENGINE_VIEWS ?= $(CLUSTER_BUILD)/engine_views
@@ -47,4 +47,41 @@ export SCAN_MAX_FLOPS = 1000
 export SCAN_SYNCHRONIZER_FIRST = *.stage1*
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/place_settings.tcl
 export PLACE_DENSITY = 0.55
+
+# clock tree: timing is repaired in the hook, once the port budgets follow the tree
+export CLUSTER_FUNC_SDC = $(PROJECT_ROOT)/constraints/dpi_cluster.func.sdc
+export CLUSTER_ENGINE_VIEWS = $(ENGINE_VIEWS)
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -latency_as_skew
+export HOLD_SLACK_MARGIN = 10
+
+# Sign-off's extraction read the hit paths 8 ps slower than the flow's own, so
+# setup is repaired with room for that before the routes exist.
+export SETUP_SLACK_MARGIN = 20
+
+# Repairs keep each cell's threshold voltage, and a pass of their own swaps
+# only where setup still misses. Free swaps took SLVT to a third of the cells,
+# over the specification's share.
+export SKIP_VT_SWAP = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/route_pre.tcl
+
+# fill cells only: decaps placed after routing can break spacing to its wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# last repairs on the routed database, in place of metal fill, which the
+# platform does not define; then a SPEF for each corner
+export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/common/routed_repair.tcl
+export ROUTED_FILL_CELLS = $(FILL_CELLS)
+export ROUTED_SLEW_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 5
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_parasitics.tcl
+
+# layout: the engines' own layout goes into the merge
+export ADDITIONAL_GDS = $(ENGINE_GDS)

@@ -7,6 +7,13 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -placement
 
+# Clocks are ideal until the tree is built, but the engines' views count their
+# own clock latency into every arc. The engines' and SRAMs' clock pins get the
+# skew that the tree will build, so that the boundary is not repaired for a
+# skew that the tree removes.
+source $::env(CLUSTER_FLOW)/clock_boundary.tcl
+plan_skew 0
+
 # The misses are long buses and resets across the die, and the south half is
 # mostly free, so repeaters and sizes may spend area.
 set_opt_config -area_per_period 20
