@@ -119,3 +119,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - none judged, LVS clean
      - as R8
      - `engine layout <engine_route.rst>`_
+   * - R10
+     - cluster
+     - 4cc0c0d (scripts), f93f238 (benches)
+     - whole sign-off run of the first routed cluster
+     - see record
+     - see record
+     - see record
+     - none
+     - LVS stopped at the engine cell
+     - 691.632 x 345.870 um, 17,789 own cells
+     - `cluster layout <cluster_route.rst>`_
