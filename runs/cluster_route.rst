@@ -53,6 +53,42 @@ Lines from the report::
   PASS  grid         7 of 7 items passed
   PASS  crossings    6 of 6 items passed
   PASS  power        4 of 4 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 5 ports meet logic with no buffer or pad between: hit_ready,
+          pl_flow[3], pl_flow[4], pl_flow[7], pl_valid
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+
+When this record was written the run had not yet reported clocks, ir, drc, routing and the
+constraint checks; their results are not in it.
+
+.. list-table:: Slack by mode and corner (ps), the engines timed by their views
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +11.0
+     - +39.9
+   * - func, TT
+     - +151.4
+     - +22.0
+   * - func, FF
+     - +214.6
+     - +7.0
+   * - shift, SS
+     - +285.4
+     - +39.9
+   * - shift, FF
+     - +571.2
+     - +7.0
+
+Five inputs reach logic with no buffer between the port and it, which sign-off's port buffer check
+fails. The engine's flow buffers its scan outputs for the same check; the cluster's inputs need
+the same.
 
 Coverage is 99.7% of lines and 99.3% of branches. Mutants: 27 of 30 caught overall and 17 of 20 in
 control logic. The survivors are a clock gate on the inverted clock, the recent-dispatch refusal
