@@ -102,3 +102,15 @@ standard cells use, and the same shapes on the engine's own routing layers. The 
 the platform's standard cells and then the engine's GDS, which carries its own copies of the same
 cells, and shapes of cells with the same name are added to each other. The connections were not
 traced after that.
+
+Later lines of the same run::
+
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          21 of 21 items passed
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.3609 % (at most 1.8), 23.5 mV at u_engine1 (257.904, 261.987)
+          fail drop/VSS: 3.2283 % (at most 1.8), 22.6 mV at u_engine2 (433.728, 261.603)
+
+The cluster's layout flow has since buffered its input ports, and a ``--only slack,electrical`` run
+on that newer layout passed both checks (setup +31.7 ps at SS, hold +7.2 ps at FF); no whole run
+has been made of it.
