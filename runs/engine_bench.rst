@@ -167,4 +167,13 @@ those bits on to other slots. Slot 7 was filled with spare bits 0x1ab7 and then 
 23, 31 and later were evicted with 0x1ab7 in their spare bits although the reference gives zero.
 The Interface says that the spare bits are carried through unchanged. The base design only fills
 zero spare bits, so nothing shows at the cluster, but the fired bits of the functional ECO will
-travel in these bits. The bench now fills zero spare bits.
+travel in these bits. The cause: the spare bits were staged with the incoming flow's trackers, and
+a save at E3 wrote the incoming flow's spare bits, still in staging, with the outgoing flow's
+trackers.
+
+The ``victims`` run fills non-zero spare bits into every pinned slot, and the ``lru`` run fills
+random spare bits on each refill. ``victims`` failed on the RTL of 38c611d (slot 11 evicted with
+spare bits 0x1c6f, expected zero, and five more slots after it) and passes since the context store
+holds the running flow's spare bits in a register of their own (16 flops) and stages them with its
+trackers on a save. All six runs of this bench and the twelve of the cluster's passed on the fixed
+RTL in the simulator.

@@ -984,7 +984,8 @@ module dpi_engine_tb;
     for (int t = 0; t < tracker_total; t++) begin
       half1[15*t +: 15] = 15'(DISARMED - t);
     end
-    half1[255:240] = 16'd0;
+    // spare bits are carried through unchanged (Interface, context format): fill them non-zero
+    half1[255:240] = 16'h1a00 ^ 16'(slot * 16'h00b7);
     fill(slot, half0, half1);
     idle(8);
     expect_victim(slot, $sformatf("slot %0d after its fill", slot));
@@ -1032,6 +1033,7 @@ module dpi_engine_tb;
   task automatic run_lru();
     int slot;
     int victim;
+    logic [255:0] half1;
     reset_both();
     read_matchers();
 
@@ -1083,7 +1085,10 @@ module dpi_engine_tb;
           command(COMMAND_TOUCH, victim);
         end
         2: begin
-          evict_and_fill(victim, half0_of(victim), half1_of(victim), round % 7);
+          // refilled with fresh spare bits, which later saves of this and other slots must keep
+          half1 = half1_of(victim);
+          half1[255:240] = 16'(random_word());
+          evict_and_fill(victim, half0_of(victim), half1, round % 7);
         end
         default: begin
           slot = int'(random_word() % SLOTS);

@@ -233,11 +233,22 @@ module context_store
     end
   end
 
-  // The spare bits follow the trackers' restore path and go back to the macro as they stand, so
-  // that the ECO revision only has to load its fired bits here on a save.
+  // The spare bits follow the trackers: restored into staging at E2, held for the flow in
+  // active_spare from E3 while it runs, and staged again with its trackers when it is saved, so
+  // that each slot keeps its own spare bits (Interface, context format).
+  logic [15:0] active_spare;
+
   always_ff @(posedge staging_clock) begin
-    if (!e3_save) begin
+    if (e3_save) begin
+      staging_spare <= active_spare;
+    end else begin
       staging_spare <= e2_empty ? EMPTY_HALF1[255:240] : half1_read_data[255:240];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e3_change) begin
+      active_spare <= staging_spare;
     end
   end
 
