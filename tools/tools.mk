@@ -2,8 +2,12 @@ GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
-# the stock flow runs every step in the router
-FLOW_TOOL := OPENROAD_EXE=$(LAYPNR)
+# The stock flow runs every step in the router. Its own settings reach the
+# flow as hooks (ROUTER_HOOKS) and as clock tree options: the skew bound that
+# a level's CTS_MAX_SKEW (ps) sets, and the engines' latency built into the
+# cluster's tree as planned skew.
+FLOW_TOOL := OPENROAD_EXE=$(LAYPNR) ROUTER_HOOKS=$(PROJECT)/tools/hooks \
+  CTS_SKEW_ARGS='-max_skew $$(CTS_MAX_SKEW)' CTS_LATENCY_ARGS=-latency_as_skew
 
 # synthesis into folder $(1), with the design named by the variables in $(2)
 define synthesize
