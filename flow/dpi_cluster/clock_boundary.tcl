@@ -36,7 +36,7 @@ proc engine_tree_path {corner side} {
 # every input. The tree builder, and the timer with ideal clocks, already put
 # each engine's pin ahead by its latest flop inside (by its earliest at the
 # early side), so the engines are asked only for the difference to the mean.
-# -latency_as_skew builds that into the tree.
+# The clock tree options in CTS_LATENCY_ARGS build that into the tree.
 proc plan_skew {for_tree} {
   set srams [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "name == clk"]
   set engines [get_pins u_engine*/clk]

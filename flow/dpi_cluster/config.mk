@@ -57,7 +57,10 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -repair_clock_nets -max_skew 30 -latency_as_skew
+# skew bounded, and the engines' latency built in (the router's options for
+# both stand in CTS_SKEW_ARGS and CTS_LATENCY_ARGS)
+export CTS_MAX_SKEW = 30
+export CTS_ARGS = -repair_clock_nets $(CTS_SKEW_ARGS) $(CTS_LATENCY_ARGS)
 export HOLD_SLACK_MARGIN = 10
 
 # Sign-off's extraction read the hit paths 8 ps slower than the flow's own, so

@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
-# the planned skew, which -latency_as_skew builds in and then removes
+# the planned skew, which the tree builder takes as latency (CTS_LATENCY_ARGS)
+# and removes once the tree is built
 source $::env(CLUSTER_FLOW)/clock_boundary.tcl
 plan_skew 1

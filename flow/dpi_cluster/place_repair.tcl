@@ -16,7 +16,9 @@ plan_skew 0
 
 # The misses are long buses and resets across the die, and the south half is
 # mostly free, so repeaters and sizes may spend area.
-set_opt_config -area_per_period 20
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)/repair_area.tcl
+}
 repair_timing -setup -skip_vt_swap -repair_tns 100 -verbose
 
 # Threshold swaps only for what still misses. Swapping in the first pass

@@ -3,8 +3,10 @@ export PRE_CTS_TCL = $(PROJECT)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/common/clock_tree_post.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Skew is bounded under sign-off's 45 ps for the port registers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -sink_clustering_size 24 -max_skew 30
+# Skew is bounded under sign-off's 45 ps for the port registers (the router's
+# option for it stands in CTS_SKEW_ARGS).
+export CTS_MAX_SKEW = 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -sink_clustering_size 24 $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # hold at the fast corner, with room for the routed wires

@@ -14,7 +14,9 @@ report_tns -max -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_setup -verbose -unconstrained_endpoints >> $report
-report_failing_paths -format tsv -slack_max 0 -max_count 200 -file [file rootname $report].failing.tsv
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)/failing_paths.tcl
+}
 
 # the paths that the plan names as risks
 set risks {
