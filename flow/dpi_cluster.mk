@@ -132,12 +132,17 @@ $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_RESULTS)
 
 # The kit has no layout of its SRAMs, so they stay empty cells in the merge,
 # as they are inside the engine's own layout.
-$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_ENGINE_GDS)
-	$(CLUSTER_STEP) do-gds ENGINE_GDS=$(CLUSTER_ENGINE_GDS)
+# the engine's layout with the library cells left to the libraries' own
+CLUSTER_CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CLUSTER_BUILD)/engine_merge.gds: $(CLUSTER_ENGINE_GDS) $(CLUSTER_FLOW)/engine_gds.py
+	$(PYTHON) $(CLUSTER_FLOW)/engine_gds.py $< $@ --libraries $(CLUSTER_CELL_GDS)
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/engine_merge.gds
+	$(CLUSTER_STEP) do-gds ENGINE_GDS=$(CLUSTER_BUILD)/engine_merge.gds
 
 # the merged layout holds the engines' layouts four times, and no metal in the M7 bands
 $(CLUSTER_BUILD)/gds_check.txt: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FLOW)/check_gds.py $(CLUSTER_PLAN)/floorplan.tcl
-	$(PYTHON) $(CLUSTER_FLOW)/check_gds.py $< --floorplan $(CLUSTER_PLAN)/floorplan.tcl > $@.partial || (cat $@.partial; exit 1)
+	$(PYTHON) $(CLUSTER_FLOW)/check_gds.py $< --floorplan $(CLUSTER_PLAN)/floorplan.tcl --libraries $(CLUSTER_CELL_GDS) > $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
 
 # a DEF and a netlist beside each saved step, for the tools that can't read the router's database

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check that the merged cluster layout holds the engines' and cells' layouts,
-and that the M7 bands reserved for chip buses hold no metal."""
+that each library cell in it holds the library's shapes once, and that the M7
+bands reserved for chip buses hold no metal."""
 
 import argparse
 import re
@@ -33,6 +34,8 @@ def main():
     parser.add_argument('--empty', default='fakeram7_',
                         help='prefix of the cells that the kit ships without a layout')
     parser.add_argument('--floorplan', help='floorplan.tcl, whose M7 bands must stay empty')
+    parser.add_argument('--libraries', nargs='*', default=[],
+                        help='GDS files of the cells, whose shapes each cell must hold exactly once')
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -75,6 +78,26 @@ def main():
     lines.append(f'empty cells, which the kit ships without a layout: {" ".join(allowed) or "none"}')
     if missing:
         failures.append(f'empty cells: {" ".join(missing)}')
+
+    # each library cell as the library draws it: a merge that adds a block's
+    # copy of a cell to the library's doubles its shapes
+    checked = 0
+    for path in args.libraries:
+        library = db.Layout()
+        library.read(path)
+        for cell in library.each_cell():
+            merged = layout.cell(cell.name)
+            if merged is None:
+                continue
+            checked += 1
+            expected = shape_count(cell, library)
+            found = shape_count(merged, layout)
+            if found != expected:
+                failures.append(f'{cell.name}: {found} shapes, the library has {expected}')
+    if args.libraries:
+        lines.append(f'library cells checked against their libraries: {checked}')
+        if checked == 0:
+            failures.append('no library cell found in the layout')
 
     # M7 and the vias that land on it, flattened, against each band
     if args.floorplan:
