@@ -10,4 +10,5 @@ include tools/tools.mk
 include flow/engine.mk
 include flow/dpi_cluster.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include models/model.mk

@@ -19,7 +19,7 @@ CHECK_LEFS := $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS) $(CLUSTER_VIEWS)/dpi_engine.l
 
 # parasitics of each level's final layout, by corner, as each flow names them
 ENGINE_SPEF = $(ENGINE_RESULTS)/6_final.$(1).spef
-CLUSTER_SPEF = $(CLUSTER_RESULTS)/6_final_$(1).spef
+CLUSTER_SPEF = $(CLUSTER_RESULTS)/6_final.$(1).spef
 
 # A result file exists only while its check passes. Each one that must fail
 # keeps the output of the failing run instead. The checks take the layouts as

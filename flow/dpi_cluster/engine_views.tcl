@@ -1,9 +1,18 @@
-# One corner a session: with several corners loaded, every view would get the
-# slow corner's clock-to-output and hide hold misses at the cluster.
+# Views of a routed level: its LEF, or its Liberty for one corner. One corner a
+# session: with several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the level above. The engine's views
+# feed the cluster's flow; the cluster's are hand-off views, written with
+# VIEW_NAME=dpi_cluster and VIEW_LEF_EXACT=1, so that the M7 bands stay open in
+# its LEF for the chip's buses.
 read_db $::env(ENGINE_DB)
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "dpi_engine"}]
 
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  if {[info exists ::env(VIEW_LEF_EXACT)] && $::env(VIEW_LEF_EXACT)} {
+    write_abstract_lef $::env(VIEW_LEF)
+  } else {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  }
   exit
 }
 
@@ -35,10 +44,30 @@ if {$::clock_tree_built} {
 
 # the cluster's own clock tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name dpi_engine_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name ${view_name}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 
 # Mean arrival at the engine's own flops, from which its port budgets count.
 # The tree builder balances to the latest flop that the view gives instead.
+# Each flop's rising arrival is taken midway between early and late, in ps;
+# the SRAMs' clock pins are left out.
+proc mean_clock_arrival {clock} {
+  set times {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
+    if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rising arrival of $clock read at [get_full_name $pin]"
+    }
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $times] == 0} {
+    error "no flop on clock $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
 set file [open [file rootname $::env(VIEW_LIB)].latency w]
 puts $file [format %.2f [mean_clock_arrival clk]]
 close $file
