@@ -1,0 +1,18 @@
+name,figure,value
+dpi_engine,bench_engine_duty_pct,100
+dpi_engine,bench_max_latency_cycles,12
+dpi_engine,bench_workload_end_ns,4848.6
+dpi_engine,bench_workload_start_ns,2987
+dpi_engine,cell_area_um2,7295.98
+dpi_engine,core_area_um2,26244
+dpi_engine,die_area_um2,26948.5
+dpi_engine,excepted_endpoints,7436
+dpi_engine,exceptions,22
+dpi_engine,hold_slack_ns,0.009901
+dpi_engine,max_delays_ns,0.909
+dpi_engine,period_ns,0.909
+dpi_engine,power_mw,36.2066
+dpi_engine,setup_slack_ns,0.032092
+dpi_engine,synth_cells,45055
+dpi_engine,timed_endpoints,28350
+dpi_engine,wire_length_um,489966
