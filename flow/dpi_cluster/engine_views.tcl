@@ -49,11 +49,11 @@ write_timing_model -library_name ${view_name}_$::env(VIEW_CORNER) $::env(VIEW_LI
 # Mean arrival at the engine's own flops, from which its port budgets count.
 # The tree builder balances to the latest flop that the view gives instead.
 # Each flop's rising arrival is taken midway between early and late, in ps;
-# the SRAMs' clock pins are left out.
+# the clock pins of SRAMs and engines are left out.
 proc mean_clock_arrival {clock} {
   set times {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
-    if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     with_output_to_variable text { report_arrival -digits 3 $pin }
