@@ -27,11 +27,18 @@ SPILL_GAP = 40.0
 
 PIN_MARGIN = 4.0
 
-# a third of the M7 tracks, in this many bands
-M7_BANDS = 12
+# A third of the M7 tracks, in this many bands. With 16 bands 43.2 um apart,
+# each engine's middle lies in a free region, 17 to 20 um from the nearest band
+# centre; with 12 every engine's middle lay inside a band.
+M7_BANDS = 16
+# M7 strap pairs (VDD then VSS), at the widest M7 that the kit allows. The
+# engine's current enters the cluster's grid over its M6 supply pins, which run
+# the engine's whole width; a pair is centred on each engine's middle, so that
+# no point of those pins is far from a strap, and the pairs repeat every
+# 5.376 um across the free regions.
 M7_STRAP_WIDTH = 0.544
 M7_STRAP_SPACING = 0.544
-M7_STRAP_PITCH = 10.752
+M7_STRAP_PITCH = 5.376
 M7_BAND_CLEARANCE = 0.5
 
 # the chip's M8 straps of each rail, as they are taken to land on the cluster
@@ -130,17 +137,25 @@ def plan(engine, small_sram, large_sram):
     geometry['reserved_tracks'] = per_band * M7_BANDS
     geometry['bands'] = bands
 
-    # M7 strap pairs centred in each free region, each strap on a track
+    # M7 strap pairs in each free region, each strap on a track: centred in the
+    # region, or, where an engine's middle lies in it, with one pair centred on
+    # that middle and the rest repeating from it
     edges = [0.0] + [edge for band in bands for edge in band] + [width]
     pair = 2 * M7_STRAP_WIDTH + M7_STRAP_SPACING
+    middles = [x + engine_width / 2 for x, y, orient in geometry['engines']]
     straps = []
     for free_low, free_high in zip(edges[0::2], edges[1::2]):
-        room = free_high - free_low - 2 * M7_BAND_CLEARANCE - pair
-        if room < 0:
+        low = free_low + M7_BAND_CLEARANCE + M7_STRAP_WIDTH / 2
+        high = free_high - M7_BAND_CLEARANCE - pair + M7_STRAP_WIDTH / 2
+        if high < low:
             continue
-        count = int(room // M7_STRAP_PITCH) + 1
-        used = (count - 1) * M7_STRAP_PITCH + pair
-        first = free_low + (free_high - free_low - used) / 2 + M7_STRAP_WIDTH / 2
+        count = int((high - low) // M7_STRAP_PITCH) + 1
+        first = low + (high - low - (count - 1) * M7_STRAP_PITCH) / 2
+        for middle_x in middles:
+            centred = middle_x - pair / 2 + M7_STRAP_WIDTH / 2
+            if low <= centred <= high:
+                first = centred - math.floor((centred - low) / M7_STRAP_PITCH) * M7_STRAP_PITCH
+                count = int((high - first) // M7_STRAP_PITCH) + 1
         straps.append((snap(first - M7_OFFSET, M7_PITCH) + M7_OFFSET, count))
     geometry['straps'] = straps
 
