@@ -44,7 +44,12 @@ $(HANDOFF_FILES):
 	mkdir -p $(@D)
 	cp $< $@
 
+# the cluster's LEF leaves its M7 bands open, or the hand-off stops
+$(HANDOFF)/dpi_cluster/lef_bands.txt: $(HANDOFF)/dpi_cluster/dpi_cluster.lef $(PROJECT)/scripts/lef_bands.py $(CLUSTER_PLAN)/floorplan.tcl
+	$(PYTHON) $(PROJECT)/scripts/lef_bands.py $< --plan $(CLUSTER_PLAN)/floorplan.tcl > $@.partial || (cat $@.partial; exit 1)
+	mv $@.partial $@
+
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF)/dpi_cluster/lef_bands.txt
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"

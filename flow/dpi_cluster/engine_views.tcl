@@ -9,6 +9,16 @@ set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "dpi_e
 
 if {[info exists ::env(VIEW_LEF)]} {
   if {[info exists ::env(VIEW_LEF_EXACT)] && $::env(VIEW_LEF_EXACT)} {
+    # The bands are routing blockages on M7 in the cluster's own layout, which
+    # would come out as obstructions and close them to the chip's buses.
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+      if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+      }
+    }
+    utl::info FLW 921 "$removed M7 blockages left out of the LEF"
     write_abstract_lef $::env(VIEW_LEF)
   } else {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
