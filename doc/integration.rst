@@ -109,10 +109,10 @@ once with the error bit set.
 Routing over the cluster
 ------------------------
 
-Chip buses may cross the cluster on M7 in 12 vertical bands, in which the cluster has no metal, and on every layer above M7. Each
-band is 19.232 um wide (301 tracks at the 64 nm pitch, with a quarter pitch of margin on each side) and centred in one twelfth of
-the width. The edges below are measured from the cluster's west edge and come from the floorplan script
-(``flow/dpi_cluster/floorplan.py``), which places them for the outline of run R6.
+Chip buses may cross the cluster on M7 in 16 vertical bands, in which the cluster has no metal, and on every layer above M7. Each
+band is 14.432 um wide (226 tracks at the 64 nm pitch, with a quarter pitch of margin on each side) and centred in one sixteenth of
+the width, so that band centres are 43.2 um apart. The edges below are measured from the cluster's west edge and come from the
+floorplan script (``flow/dpi_cluster/floorplan.py``) for the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -121,48 +121,61 @@ the width. The edges below are measured from the cluster's west edge and come fr
      - From (um)
      - To (um)
    * - 0
-     - 19.200
-     - 38.432
+     - 14.336
+     - 28.768
    * - 1
-     - 76.864
-     - 96.096
+     - 57.600
+     - 72.032
    * - 2
-     - 134.464
-     - 153.696
+     - 100.800
+     - 115.232
    * - 3
-     - 192.128
-     - 211.360
+     - 144.064
+     - 158.496
    * - 4
-     - 249.728
-     - 268.960
+     - 187.264
+     - 201.696
    * - 5
-     - 307.392
-     - 326.624
+     - 230.528
+     - 244.960
    * - 6
-     - 364.992
-     - 384.224
+     - 273.728
+     - 288.160
    * - 7
-     - 422.656
-     - 441.888
+     - 316.928
+     - 331.360
    * - 8
-     - 480.320
-     - 499.552
+     - 360.192
+     - 374.624
    * - 9
-     - 537.920
-     - 557.152
+     - 403.392
+     - 417.824
    * - 10
-     - 595.584
-     - 614.816
+     - 446.656
+     - 461.088
    * - 11
-     - 653.184
-     - 672.416
+     - 489.856
+     - 504.288
+   * - 12
+     - 533.120
+     - 547.552
+   * - 13
+     - 576.320
+     - 590.752
+   * - 14
+     - 619.520
+     - 633.952
+   * - 15
+     - 662.784
+     - 677.216
 
-The bands hold 3,612 of the 10,807 M7 tracks (33.4%). No cluster metal lies in them.
+The bands hold 3,616 of the 10,807 M7 tracks (33.5%). No cluster metal lies in them.
 
 Power
 -----
 
-The cluster takes VDD and VSS on its M7 straps, which run between the bands and over the engines' M6 pins. The chip grid must land
+The cluster takes VDD and VSS on its M7 straps, pairs of 0.544 um straps every 5.376 um between the bands, one pair centred on
+each engine's middle, which run over the engines' M6 pins. The chip grid must land
 on every M7 strap, because the cluster was analysed with source points at those landings and not with the whole strap as a pin. The
 static IR drop inside the cluster is held to 1.8% of 0.63 V up to the engine pins and to 1.2% inside each engine, so the chip's own
 grid down to the M7 straps is outside both figures. The SRAMs are taken as 62.5 mW per cluster (12 mW in each engine and 14.5 mW

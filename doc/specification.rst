@@ -493,9 +493,17 @@ between neighbouring engines, and between an engine and a macro beside it, are a
      - none
      - one third of the M7 tracks, in vertical bands free of any cluster metal
 
-M7 runs vertically at a 64 nm pitch, so the cluster's 691.632 um carry 10,807 tracks. The chip buses get 12 bands of 301 tracks
-(19.23 um), one centred in each twelfth of the width, 3,612 tracks or 33.4%. The cluster's M7 straps and wires stay between the
-bands, which are routing blockages on M7 in the cluster's layout.
+M7 runs vertically at a 64 nm pitch, so the cluster's 691.632 um carry 10,807 tracks. The chip buses get 16 bands of 226 tracks
+(14.43 um), one centred in each sixteenth of the width, 3,616 tracks or 33.5%. The cluster's M7 straps and wires stay between the
+bands, which are routing blockages on M7 in the cluster's layout. The count of bands follows from the engines: with 16 bands 43.2 um
+apart each engine's middle lies in a free region, 17 to 20 um from the nearest band centre, where with 12 every engine's middle lay
+under a band.
+
+The cluster's M7 straps are pairs of 0.544 um straps, VDD then VSS 0.544 um apart, the widest that M7 takes. The pairs repeat
+every 5.376 um across the free regions, and one pair is centred on each engine's middle. Each engine's current enters the cluster's
+grid over its 30 M6 supply pins of each rail, which run the engine's whole width, so a strap over the middle of those pins keeps
+the path along them short. The first routed cluster, with 12 bands and pairs every 10.752 um, had the straps nearest an engine's
+middle 12 to 14 um away and dropped 3.4%.
 
 The static IR drop of 3% per rail (18.9 mV at 0.63 V) is shared as 1.2% (7.6 mV) inside the engine and 1.8% (11.3 mV) in the
 cluster grid up to the engine pins, because the drops of the two levels add. The cluster is analysed with source points where the
