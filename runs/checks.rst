@@ -9,11 +9,12 @@ with its four engines. ``make checks`` runs them on the layouts as built, and ``
 runs them after a whole sign-off run of each level. Each check writes its result under
 ``build/checks``, and a check that misses its bar or lacks an input fails.
 
-The figures below come from ``make checks`` on the first final layouts of both levels, built from
-commit 8fad705 with the routing flow then in progress. The cluster's layout was written at 05:30,
-and the engine's was rebuilt while the checks ran, so the engine's figures are from its layout of
-05:34. Earlier runs on the placed layouts and on the cluster's first detailed route are mentioned
-where they found something.
+The figures below come from ``make checks`` (run C2) on the final layouts of both levels: the
+engine of run R11 (commit 88daa07, the RTL with the spare-bit fix) and the cluster of run R13 (its
+16-band grid). An earlier ``make checks`` run (C1) on the same engine and the cluster of 12 bands
+also passed every check; its flat setup slack was +1.0 ps. The first final layouts of commit
+8fad705 gave the figures in the history section below, and earlier runs on the placed layouts and
+on the cluster's first detailed route are mentioned where they found something.
 
 Checks and figures
 ------------------
@@ -29,11 +30,11 @@ Checks and figures
      - a marker and a random stream through each chain of the layout's netlist, ``scan_en`` high
      - every chain returns its input inverted once a flop, the chains hold every scan flop, at
        most 984 flops a chain
-     - 10 chains, eight of 703, one of 697, one of 198 on ``ring_clk``, 6,519 flops
+     - 10 chains, eight of 705, one of 697, one of 198 on ``ring_clk``, 6,535 flops
    * - scan shift, cluster
      - the same through the cluster's netlist with the engine's netlist in all four copies
      - as above, and at most 1,000 flops in the cluster's own chains
-     - 46 chains, the cluster's own of 415, 415, 415, 415, 414 and 232, 28,382 flops
+     - 46 chains, the cluster's own of 415, 415, 415, 415, 414 and 232, 28,446 flops
    * - four-state simulation
      - each level's RTL after reset, in idle, through ring writes, two packets and a swap
      - no control output unknown, and no data output unknown while its valid is high
@@ -41,16 +42,16 @@ Checks and figures
    * - utilization
      - cells, taps and macros over the rows, fill and decap left out
      - engine at most 48%, die square (engine) or 2:1 (cluster) within 1.08 um
-     - engine 44.9%, cluster 7.7% of its south half
+     - engine 45.4%, cluster 7.9% of its south half
    * - SLVT share
      - SLVT cells among each level's own cells, taps, fill and decap left out
      - at most 28%
-     - engine 5.5%, **cluster 34.3% (fails)**
+     - engine 4.0%, cluster 8.0%
    * - M7 bands
      - tracks inside the floorplan's bands with no cluster M7 metal within a half width and a
        spacing of the track
      - a third of the tracks, every band free, band centres evenly spaced
-     - 3,612 of 10,807 tracks (33.4%) in 12 bands 57.6 um apart, every band free
+     - 3,616 of 10,807 tracks (33.5%) in 16 bands 43.2 um apart, every band free
    * - channels and pin sides
      - gaps between engines and beside them, engine pins, cluster pins by side
      - channels at most 12 um, engine pins on its south edge, ``pl_`` west, ``hit_`` east, ring and
@@ -60,20 +61,21 @@ Checks and figures
    * - port register skew
      - clock arrival at the cluster and engine registers of every engine port, flat, per clock
      - each within 5% of the period or 30 ps of the mean, whichever is larger
-     - ``clk`` 16.2 ps from the mean (bar 45.5 ps), ``ring_clk`` 15.4 ps (bar 200 ps), slow corner
+     - ``clk`` 20.6 ps from the mean (bar 45.5 ps), ``ring_clk`` 9.6 ps (bar 200 ps), slow corner;
+       ``clk`` 12.9 ps at the fast corner
    * - flat timing
      - the cluster's netlist with each engine inside, both modes and corners, worst path per group
      - no negative slack
-     - every group passes, worst setup +2.7 ps, worst hold +9.0 ps (below)
+     - every group passes, worst setup +14.7 ps, worst hold +11.3 ps (below)
    * - engine floorplan
      - the engine's own floorplan and scan check on the same layout
      - as that check sets
-     - **stops with a** ``KeyError`` on the routed DEF, whose net statements hold routing points
-       that its net reader takes for pins
+     - passes on the routed DEF
 
-The cluster's SLVT share rose with the routing flow's repairs. Its first detailed route read 42.0%,
-of which 6,229 cells were SLVT inverters named ``rebuffer``. The final layout reads 34.3%
-(6,174 of 18,021 cells).
+The cluster's SLVT share rose with the routing flow's repairs in the first final layout: its first
+detailed route read 42.0%, of which 6,229 cells were SLVT inverters named ``rebuffer``, and that
+layout read 34.3% (6,174 of 18,021 cells). The flow has since limited the Vt swaps of repair, and
+the layout of R13 reads 8.0% (1,474 cells).
 
 The final DEF of the cluster holds no routing blockages, so the M7 bands are taken from the
 floorplan's ``cluster_m7_bands`` and checked for metal in the DEF. The placed layout and the first
@@ -113,7 +115,7 @@ exceptions inside each copy with its boundary commands left out. Without them th
 acknowledge and held-data crossings inside each engine were timed as ordinary ``clk`` to
 ``ring_clk`` paths. It refuses a netlist whose clock ports drive registers with no tree between.
 
-.. list-table:: Worst slack per group on the final layouts (ps)
+.. list-table:: Worst slack per group on the final layouts of R11 and R13 (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -123,33 +125,34 @@ acknowledge and held-data crossings inside each engine were timed as ordinary ``
      - Hold ``clk``
      - Hold ``ring_clk``
    * - func, slow
-     - +2.7
-     - +2,091.2
-     - +62.7
-     - +34.1
-     - +36.3
+     - +14.7
+     - +2,056.9
+     - +59.4
+     - +35.9
+     - +37.4
    * - func, fast
-     - +188.9
-     - +2,224.1
-     - +424.5
-     - +13.5
-     - +9.0
+     - +198.4
+     - +2,221.3
+     - +428.1
+     - +12.5
+     - +11.3
    * - shift, slow
-     - +5,491.0
-     - +5,402.4
-     - +63.0
-     - +34.1
-     - +36.3
+     - +5,424.2
+     - +5,428.6
+     - +59.4
+     - +35.9
+     - +37.4
    * - shift, fast
-     - +5,689.9
-     - +5,680.1
-     - +424.5
-     - +13.5
-     - +9.0
+     - +5,663.9
+     - +5,694.3
+     - +428.1
+     - +12.5
+     - +11.3
 
-The worst setup path ends at ``u_flow_table.u_bank1.u_macro/addr_in[0]``, the flow table address
-taken straight from ``pl_flow``. The path delay group holds the ring's held command words into the
-engines' pattern registers.
+The worst setup path ends at ``u_payload_ingress.skid_data[124]``. The path delay group holds the
+ring's held command words into the engines' pattern registers. On the first final layouts
+(commit 8fad705) the worst setup was +2.7 ps, at ``u_flow_table.u_bank1.u_macro/addr_in[0]``, and
+the worst hold +9.0 ps.
 
 Earlier layouts failed here. The placed netlists, with ideal clocks and no parasitics, gave -92.2 ps
 of setup from ``u_engine2/u_hit_queue.hit_valid`` to ``u_hit_merge.hit_offset[1]``, through seven
@@ -179,23 +182,26 @@ fail.
      - Bad input
      - Failure
    * - ``scan_cut``
-     - the engine's netlist with the scan input of ``u_class_window.window[1014]`` left open
-     - chain 1 reads ``x`` after 1,024 shifts and never returns the marker, 703 flops short
+     - the engine's netlist with the scan input of one scan flop left open (``scan_shift.py cut``)
+     - chain 0 is broken, and 5,830 of the 6,535 scan flops are in working chains
    * - ``four_state_no_reset``
      - the cluster's RTL with ``rst_n`` and ``ring_rst_n`` never asserted
      - ``pl_ready``, ``ring_out_valid`` and ``ring_out_first`` unknown from the first check on
    * - ``utilization_tight``
      - the engine's layout against a 40% bar
-     - 44.9% over the bar
+     - 45.4% over the bar
    * - ``cell_mix_tight``
      - the engine's layout against a 1% bar
-     - SLVT 5.5% over the bar
+     - SLVT 4.0% over the bar
    * - ``m7_intrusion``
      - the cluster's DEF with one 0.544 um M7 strap added at x = 25 um
-     - band 0 loses 10 tracks, and the bands hold 3,602, under a third of 10,807
+     - band 0 has metal on 10 tracks, and the bands hold 3,606, under a third of 10,807
    * - ``cluster_floorplan_moved``
      - the cluster's DEF with ``u_engine3`` moved 2 um east
      - the channel between ``u_engine2`` and ``u_engine3`` is 13.664 um
+   * - hand-off LEF bands (``make handoff``)
+     - the cluster's LEF written with the M7 band blockages in it
+     - 700 M7 shapes in a band; the LEF without the blockages has none in a band
 
 The skew check failed on the placed netlists with propagated clocks, where the clock ports drive
 every register with no tree between (``clk`` 1,820 ps from the mean). Its first version also
@@ -205,7 +211,8 @@ failed on the first detailed route by counting a clock gate's enable as a port r
 Not checked
 -----------
 
-* No whole sign-off run was made, so ``make signoff`` has been tried as a dry run only.
+* ``make signoff`` as one command has been tried as a dry run only; its parts (the whole sign-off
+  runs of both levels and ``make checks``) were run one by one.
 * The ECO revision has no layout and no sign-off configuration yet, so ``make signoff`` runs the
   base levels only.
 * The skew bar is the sign-off command's bar for ASAP7 port registers, applied across the
