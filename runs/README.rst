@@ -130,3 +130,80 @@ of each run gives its paths, diagnosis and the fix that followed.
      - LVS stopped at the engine cell
      - 691.632 x 345.870 um, 17,789 own cells
      - `cluster layout <cluster_route.rst>`_
+   * - R11
+     - engine
+     - 044566c (RTL 88daa07)
+     - GDS, from a clean build folder
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 from the router
+     - 164.16 um square, 45.4% utilization, 52,958 cells
+     - `engine layout <engine_route.rst>`_
+   * - R12
+     - cluster
+     - ef9e5a2
+     - GDS, 12 M7 bands, engine GDS merged with its cells left to the libraries
+     - see R15
+     - see R15
+     - see R15
+     - none
+     - not run
+     - 691.632 x 345.870 um
+     - `cluster layout <cluster_route.rst>`_
+   * - R13
+     - cluster
+     - 145bfcd
+     - GDS, 16 M7 bands, strap pairs every 5.376 um
+     - see R16
+     - see R16
+     - see R16
+     - none
+     - see R18
+     - 691.632 x 345.870 um, 7.9% of the south half, SLVT 8.0%
+     - `cluster layout <cluster_route.rst>`_
+   * - R14
+     - engine
+     - 1eb79d4 (layout R11)
+     - whole sign-off run with --record, every check passed but three stale pending rows
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - none judged, LVS clean
+     - as R11
+     - `engine layout <engine_route.rst>`_
+   * - R15
+     - cluster
+     - ef9e5a2 (layout R12)
+     - sign-off power, IR drop and LVS only
+     - -
+     - -
+     - -
+     - -
+     - LVS clean
+     - as R12
+     - `cluster layout <cluster_route.rst>`_
+   * - R16
+     - cluster
+     - 145bfcd (layout R13)
+     - sign-off power, IR drop, slack and electrical only
+     - see record
+     - 0
+     - see record
+     - -
+     - -
+     - as R13
+     - `cluster layout <cluster_route.rst>`_
+   * - R17
+     - engine
+     - 145bfcd (layout R11)
+     - whole sign-off run, SIGNOFF PASS
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - none judged, LVS clean
+     - as R11
+     - `engine layout <engine_route.rst>`_

@@ -1,5 +1,9 @@
-Cluster layout and first whole sign-off run
-===========================================
+Cluster layout and whole sign-off runs
+======================================
+
+The sections from *Rebuild, GDS merge and grid* on hold the current figures: the layouts of runs
+R12 and R13 and the sign-off runs R15, R16 and R18. The sections before them record the first
+routed cluster and its first whole run, R10.
 
 Run R10 is the first whole ``signoff run`` of the routed cluster, at 4 jobs. Its layout was
 written at 07:16 by the cluster's layout flow while its scripts were still being changed, so it
@@ -114,3 +118,58 @@ Later lines of the same run::
 The cluster's layout flow has since buffered its input ports, and a ``--only slack,electrical`` run
 on that newer layout passed both checks (setup +31.7 ps at SS, hold +7.2 ps at FF); no whole run
 has been made of it.
+
+Rebuild, GDS merge and grid (R12, R13, R15, R16)
+------------------------------------------------
+
+Run R12 rebuilt the cluster from a clean build folder (commit ef9e5a2) on the engine of run R11,
+in about ten minutes at 4 threads. Two faults of the committed flow showed on the way. The
+engine's views called a procedure for the mean clock arrival that no committed file defined, so a
+clean build stopped there; the views script now computes it. And the GDS merge took the engine's
+own GDS, whose copies of the standard cells the merge added to the platform's, so that every cell
+inside the engine held its shapes twice and LVS stopped at the engine cell in R10. The merge now
+reads a copy of the engine's GDS with those cells emptied, and the GDS check compares every
+library cell in the merged layout with its library: 290 cells equal in R12, and 246 cells doubled
+in a merge of the engine's own GDS, which fails the check. R15, a sign-off run of power, IR drop
+and LVS on R12, passed LVS; its only miss was the pending row for the old fault.
+
+R15's IR step ran before any engine run had reported, so it took the engines at 0 mW, and it was
+stopped. Its script, run by hand with each engine at 36 mW, read 3.36% on VDD (23.5 mV), as R10
+had. The node that the solver reports for an engine lies at its middle, and the currents of that
+run show why the drop is there: each engine's current enters the grid at the middle of each of its
+30 M6 supply pins of each rail, and with 12 bands every engine's middle lay under a band, so the
+nearest M7 straps were 11.7 and 13.6 um away along pins of 0.288 um (1.3 ohm a micron at the
+0.38 ohm a square that sign-off takes for M6). A resistor model of one engine's feed (its M6 pins,
+the M7 straps over it at 0.737 ohm a micron, the V6 cuts at 8.2 ohm each, the sources as the
+configuration lists them, and the engine as one node on all its pins) gave 23.4 mV for that grid,
+against the 23.5 mV of the solver.
+
+Run R13 (commit 145bfcd) has 16 bands 43.2 um apart, which leave each engine's middle 17 to
+20 um from the nearest band centre, and M7 strap pairs every 5.376 um with one pair centred on each
+engine's middle. The same model gave 7.4 to 7.7 mV. The bands still hold a third of the tracks
+(3,616 of 10,807, 33.5%), and the sign-off sources, one where each of the chip's M8 straps crosses
+an M7 strap of its rail, number 648 a rail. R16, a sign-off run of power, IR drop, slack and
+electrical on R13, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static IR drop
+     - 1.13% on VDD (7.94 mV, at ``u_engine3``), 1.11% on VSS (7.80 mV, at ``u_engine0``), limit 1.8%
+   * - Power, TT, workload
+     - 179.8 mW, of which 174.8 mW in macros (each engine at the 36.21 mW of its own run R14)
+   * - Setup, func
+     - +27.3 ps at SS (``pl_flow[8]`` to ``u_payload_ingress.beat_match[0]``), +143.6 at TT, +202.8 at FF
+   * - Hold, func
+     - +37.1 ps at SS, +19.1 at TT, +9.0 at FF (``ring_in_data[30]`` to ``u_ring_top.u_node.arrival_data[30]``)
+   * - Shift mode
+     - setup +297.9 ps at SS, hold +9.0 ps at FF
+   * - Electrical
+     - every item passed, the five input ports that R10 found unbuffered among them
+
+The layout figures of R13 from the project's checks (run C2, ``runs/checks.rst``): utilization
+7.9% of the south half, SLVT 8.0% of the cluster's own cells, channels 11.664 um, M7 bands free,
+flat setup +14.7 ps and hold +11.3 ps across the hierarchy. The picture ``pictures/dpi_cluster_route.png``
+is of R13.

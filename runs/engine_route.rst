@@ -1,5 +1,9 @@
-Engine layout and first whole sign-off run
-==========================================
+Engine layout and whole sign-off runs
+=====================================
+
+The last section, *Rebuild with the spare-bit fix*, holds the current figures: the engine's layout
+of run R11 and its whole sign-off runs R14 and R17, of which R17 ended in SIGNOFF PASS. The
+sections before it record the first layout (R8) and its first whole run (R9).
 
 Run R8 (commit 914a606, ``make engine-route``, 8 threads) took the engine from synthesis of the RTL
 with synchronized resets through placement, clock tree, global and detailed route, a routed repair
@@ -119,3 +123,65 @@ Misses
   cluster's testbench never drives those cases through the engine's pins, so an engine-level
   testbench is needed.
 * record: this was the first whole run, so ``runs/signoff.csv`` has no row yet.
+
+Rebuild with the spare-bit fix (R11, R14, R17)
+----------------------------------------------
+
+Run R11 rebuilt the engine from a clean build folder with the RTL of commit 88daa07, in which the
+context store keeps each flow's spare bits, and the flow scripts of commit 044566c, in which the
+router's own settings stand in ``tools/``; ``make engine-route`` at 8 threads took about six
+minutes. Run R14 is a whole ``signoff run --record`` of that layout at 4 jobs (77 minutes), which
+wrote the engine's rows of ``runs/signoff.csv``. It passed every check, and failed only the three
+rows of ``signoff/pending`` that it no longer needed, which were taken out. Run R17 repeated the
+whole run on the same layout with those rows gone and ended in ``SIGNOFF PASS dpi_engine: 29
+passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 45,055 synthesized (45,013 logic cells, 6,535 registers), 52,958 placed and routed
+   * - Utilization
+     - 45.4% of the core (project check), SLVT 4.0% of the cells
+   * - Setup, SS
+     - +32.1 ps, ``u_ingress.arrival_sop`` to ``u_slot_lru.group_rank[25]``
+   * - Hold, FF
+     - +9.9 ps, ``ring_in_data[9]`` to ``u_ring.arrival_data[9]``
+   * - Shift mode
+     - setup +74.4 ps at SS, hold +9.9 ps at FF
+   * - Clock
+     - latency 256 ps at SS, skew 36.3 ps, port register skew 9.0 ps, clock slew 39.9 ps
+   * - Power, TT, workload
+     - 36.2 mW, of which 30.6 mW in the SRAMs by their stated figures
+   * - Static IR drop
+     - 0.49% on VDD, 0.51% on VSS (limit 1.2%)
+   * - Routing
+     - 490 mm of wire on M2 to M6, no router violation
+   * - DRC, LVS
+     - no marker in a rule that stock blocks pass, LVS clean (traced to the cells' pins)
+   * - Testbench
+     - 16 bench items (the cluster's 12 runs through ``u_engine0`` and the engine bench's 6),
+       gatesim 24 runs, lines 99.8%, branches 99.3%
+   * - Mutants
+     - 27 of 30 (bar 26), 19 of 20 in control logic (bar 14)
+
+Lines from the report of R17::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS dpi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants that survive are numbers 1, 20 and 21, in the victim choice of ``slot_lru`` (a pin
+source's slot compared with the slot under test, and the victim's top bit in the clash test), and
+94, the ring node's ``armed`` held at 1. Section *Survivors* of ``runs/engine_bench.rst`` gives
+the reasoning for each; none of it is a proof, and the sign-off command proved none of them
+equivalent.
