@@ -215,7 +215,9 @@ The outgoing run's trackers exist only once its last group has left E3, so they 
 half 1 is read. They wait in the staging flops and are written in the first cycle after E3 without a half 1 read. Flow changes
 issue at least two cycles apart, so that cycle is the next one or the one after, and never later than the cycle at whose end the
 staging flops take the next incoming half 1. A change back to the flow that the change before it saved takes that flow's trackers
-from the staging flops instead of the macro, because their write may still be pending. Each context macro takes at most one access
+from the staging flops instead of the macro, because their write may still be pending. The 16 spare bits of half 1 follow the
+trackers: they are restored into the staging flops with them, held in 16 flops of their own while their flow runs, and staged
+again with its trackers when it is saved, so that every slot keeps its own. Each context macro takes at most one access
 a cycle, and no flow change costs more than stated above. A run with no group to issue stays in the window and tracker flops until
 the next flow change.
 
