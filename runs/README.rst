@@ -207,3 +207,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - none judged, LVS clean
      - as R11
      - `engine layout <engine_route.rst>`_
+   * - R18
+     - cluster
+     - d66b94d (layout R13)
+     - whole sign-off run with --record; 19 checks passed and none failed when this landed, DRC and the power, IR and constraint checks still running
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - none
+     - LVS clean; DRC not reported
+     - as R13
+     - `cluster layout <cluster_route.rst>`_

@@ -173,3 +173,44 @@ The layout figures of R13 from the project's checks (run C2, ``runs/checks.rst``
 7.9% of the south half, SLVT 8.0% of the cluster's own cells, channels 11.664 um, M7 bands free,
 flat setup +14.7 ps and hold +11.3 ps across the hierarchy. The picture ``pictures/dpi_cluster_route.png``
 is of R13.
+
+Whole sign-off run R18
+----------------------
+
+Run R18 is a whole ``signoff run --record`` of the layout of R13 at 4 jobs, started at commit
+d66b94d with ``signoff/pending`` empty. When this record landed, about two hours in, it had
+reported these lines, and none had failed::
+
+  PASS  lock         2 of 2 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  macros       15 of 15 items passed
+
+LVS traced the merged GDS to the cells' pins, the engines included, with the engine cells traced
+to their pins and not inside; the engine's own run R17 checks its inside. The mutants caught 26 of
+30 (bar 26) and 17 of 20 in control logic (bar 14). The survivors are a bit of the spare-bit
+restore in an engine's context store, which no port of the cluster shows in the base design
+because the spare bits reach no output (the engine-level testbench catches such faults), a clock
+gate's clock pin inverted, a bit of ``u_dispatch.recent_slot`` stuck at 1, and a bit of an
+engine's pin comparison in ``slot_lru``, the one that the engine's own runs leave too.
+
+DRC draws the cluster in 490 windows and runs them three or four at a time beside the other
+checks, so it had done 190 of them at this point, and power, IR drop, clocks, routing, the
+constraint checks and DRC had not reported. At that pace DRC alone needs about two more hours.
+The figures of R16 on the same layout stand for power, IR drop, slack and electrical until then.
+So the cluster has no row in ``runs/signoff.csv`` yet, and ``signoff/pending`` lists that.
