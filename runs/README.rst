@@ -210,7 +210,7 @@ of each run gives its paths, diagnosis and the fix that followed.
    * - R18
      - cluster
      - d66b94d (layout R13)
-     - whole sign-off run with --record; 19 checks passed and none failed when this landed, DRC and the power, IR and constraint checks still running
+     - whole sign-off run with --record; 24 checks passed and none failed when this landed, IR drop, routing, DRC and the record still running
      - +27.3
      - 0
      - +9.0 ps at FF

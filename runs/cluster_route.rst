@@ -58,6 +58,11 @@ Lines from the report::
   PASS  crossings    6 of 6 items passed
   PASS  power        4 of 4 items passed
   PASS  macros       15 of 15 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  power        4 of 4 items passed
   PASS  parasitics   3 of 3 items passed
   FAIL  electrical   12 of 13 items passed
           fail port_buffers: 5 ports meet logic with no buffer or pad between: hit_ready,
@@ -178,7 +183,7 @@ Whole sign-off run R18
 ----------------------
 
 Run R18 is a whole ``signoff run --record`` of the layout of R13 at 4 jobs, started at commit
-d66b94d with ``signoff/pending`` empty. When this record landed, about two hours in, it had
+d66b94d with ``signoff/pending`` empty. When this record landed, two and a half hours in, it had
 reported these lines, and none had failed::
 
   PASS  lock         2 of 2 items passed
@@ -200,6 +205,11 @@ reported these lines, and none had failed::
   PASS  slack        36 of 36 items passed
   PASS  corners      11 of 11 items passed
   PASS  macros       15 of 15 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  power        4 of 4 items passed
 
 LVS traced the merged GDS to the cells' pins, the engines included, with the engine cells traced
 to their pins and not inside; the engine's own run R17 checks its inside. The mutants caught 26 of
@@ -209,8 +219,10 @@ because the spare bits reach no output (the engine-level testbench catches such 
 gate's clock pin inverted, a bit of ``u_dispatch.recent_slot`` stuck at 1, and a bit of an
 engine's pin comparison in ``slot_lru``, the one that the engine's own runs leave too.
 
+Power counted each engine at the 36.21 mW of its own run R14. The IR drop step had solved VDD, whose
+solver log reads 1.13% (7.94 mV), and was solving VSS; the ir check itself had not reported.
 DRC draws the cluster in 490 windows and runs them three or four at a time beside the other
-checks, so it had done 190 of them at this point, and power, IR drop, clocks, routing, the
-constraint checks and DRC had not reported. At that pace DRC alone needs about two more hours.
-The figures of R16 on the same layout stand for power, IR drop, slack and electrical until then.
+checks, so it had done 290 of them at this point, and DRC, routing and the record had not
+reported. At that pace DRC alone needs about another hour and a half. The figures of R16 on the
+same layout stand for IR drop until then.
 So the cluster has no row in ``runs/signoff.csv`` yet, and ``signoff/pending`` lists that.
