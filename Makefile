@@ -12,3 +12,4 @@ include flow/dpi_cluster.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include models/model.mk
+include flow/eco.mk

@@ -554,13 +554,53 @@ ECO's 16 flops fit into one chain without passing the limit. The Interface, sect
 ASAP7 scan flops invert and have no reset, so the chains are stitched by location after a first global placement and checked by
 the project's own shift simulation. A chain of 984 flops shifts in 9.84 us at 100 MHz.
 
-ECO provision
--------------
+ECO revision
+------------
 
-The functional ECO adds 16 fired flops and about 100 gates to each engine, in the tracker loop and the half 1 restore path. The
-base layout leaves room beside the trackers for them and sizes the clock leaves there for 16 more sinks. The spare context bits
-already run through the context macros, the ``ctx_`` ports and the spill store, so the swap protocol carries the fired bits
-unchanged. At most 300 cells are added or moved per engine, and the SRAMs, pins, clock tree and grid stay frozen.
+The functional ECO makes each rule report once per flow (Interface, section ECO revision). The base layout left room beside
+the trackers and clock leaves sized for 16 more sinks, and the spare context bits already run through the context macros, the
+``ctx_`` ports and the spill store, so the swap protocol carries the fired bits without change. The SRAMs, pins, clock tree and
+grid stay frozen, and at most 300 cells are added or moved per engine.
+
+Each tracker has a fired flop in ``rule_tracker``. At a flow change it takes the restored spare bit from the half 1 staging flops,
+through a mux like the one in front of the tracker state. The fired bits of a lane group are read from its registered reports
+(``e4_fire``) a cycle later, so ``flow_fired``, the running flow's set, is the fired flops ORed with the reports still at E4. A
+save stages ``flow_fired`` with the trackers, which keeps it exact when a save follows the flow's last lane group directly and
+when lane groups are missing in between. In the loop itself only one gate per report is added: a lane reports only when neither
+the flow's fired bit nor an earlier lane of the same group has fired. The fired flops run on the ungated clock, because the
+tracker state's clock gate opens only with a lane group, and the last reports of a flow arrive at E4 when the gate may be closed.
+
+The base design's ``active_spare`` register held the running flow's spare bits for the same save, so the ECO removes it with its
+16 hold muxes. The fired flops take its places in the scan chains, so every chain keeps its length.
+
+.. list-table:: ECO logic of one engine
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Function
+   * - ``SDFHx1`` fired flops
+     - 16
+     - one per tracker, on the clock leaf of the tracker's lane 3 report flop
+   * - AND5, AO22, INV, AOI22
+     - 64
+     - ``flow_fired``, the restore mux and the flop's next state
+   * - NOR2, NOR3, AND2, AND3 (LVT)
+     - 112
+     - report gating at the end of the tracker loop
+   * - INV
+     - 4
+     - restore select and lane group valid in both polarities, each beside its flop
+   * - removed: ``active_spare`` and its hold muxes
+     - 32
+     -
+
+The ECO is a script on the routed base database (``flow/dpi_engine/eco_rule_once.tcl``). It adds the cells and wires them by
+the registers' names, places them among the tracker's report flops and legalizes them with every other cell locked, repairs only
+failing paths, and routes again the nets whose pins changed. The RTL change is the patch ``eco/rtl.patch``, which ``make``
+applies to a copy of the sources for the ECO's synthesis, testbench and sign-off. The cluster's layout does not change: the
+engine's abstract written from the ECO database is compared with the base one and must be equal, and the cluster takes the
+ECO engine's timing views and layout.
 
 Verification
 ------------

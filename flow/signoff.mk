@@ -1,5 +1,8 @@
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS := $(BUILD)/checks
+# CHECK_REVISION=eco points the checks at the ECO revision's layouts and RTL
+CHECK_REVISION ?= base
+CHECK_DESIGN_SUFFIX := $(if $(filter eco,$(CHECK_REVISION)),_eco)
+CHECKS := $(BUILD)/checks$(CHECK_DESIGN_SUFFIX)
 CHECK_THREADS := 2
 CHECK_KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SRAM_LEFS := $(foreach sram,fakeram7_256x32 fakeram7_64x256 fakeram7_256x256,$(ASAP7)/lef/$(sram).lef)
@@ -13,13 +16,13 @@ ENGINE_STEP_final := 6_final
 ENGINE_STEP_placed := 3_5_place_dp
 CLUSTER_STEP_final := 6_final
 CLUSTER_STEP_placed := 3_6_place_repair_timing
-ENGINE_CHECKED := $(ENGINE_RESULTS)/$(ENGINE_STEP_$(CHECK_STAGE))
-CLUSTER_CHECKED := $(CLUSTER_RESULTS)/$(CLUSTER_STEP_$(CHECK_STAGE))
+ENGINE_CHECKED := $(ENGINE_BUILD)/results/asap7/dpi_engine/$(CHECK_REVISION)/$(ENGINE_STEP_$(CHECK_STAGE))
+CLUSTER_CHECKED := $(CLUSTER_BUILD)/results/asap7/dpi_cluster/$(CHECK_REVISION)/$(CLUSTER_STEP_$(CHECK_STAGE))
 CHECK_LEFS := $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS) $(CLUSTER_VIEWS)/dpi_engine.lef
 
 # parasitics of each level's final layout, by corner, as each flow names them
-ENGINE_SPEF = $(ENGINE_RESULTS)/6_final.$(1).spef
-CLUSTER_SPEF = $(CLUSTER_RESULTS)/6_final.$(1).spef
+ENGINE_SPEF = $(ENGINE_BUILD)/results/asap7/dpi_engine/$(CHECK_REVISION)/6_final.$(1).spef
+CLUSTER_SPEF = $(CLUSTER_BUILD)/results/asap7/dpi_cluster/$(CHECK_REVISION)/6_final.$(1).spef
 
 # A result file exists only while its check passes. Each one that must fail
 # keeps the output of the failing run instead. The checks take the layouts as
@@ -78,7 +81,7 @@ $(CHECKS)/scan_cut.txt: $(PROJECT)/tb/scan_shift_tb.sv $(PROJECT)/scripts/scan_s
 	mv $@.partial $@
 
 # four-state simulation of each level's RTL: no control output unknown after reset
-FOUR_STATE_FILES = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT)/designs/$(1).json"))["files"]))')) \
+FOUR_STATE_FILES = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT)/designs/$(1)$(CHECK_DESIGN_SUFFIX).json"))["files"]))')) \
   $(wildcard $(PROJECT)/sim/*.sv) $(PROJECT)/tb/four_state_tb.sv
 
 define four_state
@@ -244,7 +247,7 @@ checks-summary:
 
 # Sign-off of every level from its final layout, one at a time, then the checks
 SIGNOFF_LEVELS := dpi_engine dpi_cluster
-SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
+SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
 
 # $(1) level; a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
@@ -267,13 +270,16 @@ $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final
 .PHONY: signoff
 signoff:
 	@rm -f $(SIGNOFF_VERDICTS)
-	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $(SIGNOFF_VERDICTS) $(call CLUSTER_SPEF,slow) $(call CLUSTER_SPEF,fast)
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $(SIGNOFF_VERDICTS) $(call CLUSTER_SPEF,slow) $(call CLUSTER_SPEF,fast) \
+	  $(ECO_CLUSTER_RESULTS)/6_final.slow.spef
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final CHECK_REVISION=eco
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  if [ -f $(BUILD)/signoff/$$level/verdict.txt ]; then echo "signoff: $$level PASS"; \
 	  else echo "signoff: $$level not passed, see $(BUILD)/signoff/$$level.log"; failed=1; fi; \
 	done; \
 	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final > /dev/null || { echo "signoff: the project's checks fail"; failed=1; }; \
+	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final CHECK_REVISION=eco > /dev/null || { echo "signoff: the project's checks of the ECO revision fail"; failed=1; }; \
 	[ $$failed -eq 0 ] && echo "signoff: every level signed off and every check passed"; \
 	[ $$failed -eq 0 ]

@@ -1,0 +1,102 @@
+{
+  "top": "dpi_engine",
+  "files": [
+    "build/eco/src/rtl/common/dpi_pkg.sv",
+    "build/eco/src/rtl/common/sram_256x32.sv",
+    "build/eco/src/rtl/common/sram_64x256.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/synchronizer.sv",
+    "build/eco/src/rtl/common/ring_node.sv",
+    "build/eco/src/rtl/engine/engine_registers.sv",
+    "build/eco/src/rtl/engine/engine_ingress.sv",
+    "build/eco/src/rtl/engine/class_lookup.sv",
+    "build/eco/src/rtl/engine/class_window.sv",
+    "build/eco/src/rtl/engine/context_store.sv",
+    "build/eco/src/rtl/engine/matcher_array.sv",
+    "build/eco/src/rtl/engine/rule_tracker.sv",
+    "build/eco/src/rtl/engine/hit_queue.sv",
+    "build/eco/src/rtl/engine/slot_lru.sv",
+    "build/eco/src/rtl/engine/dpi_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpi_cluster_tb",
+    "files": [
+      "build/eco/src/rtl/common/sram_256x256.sv",
+      "build/eco/src/rtl/cluster/payload_ingress.sv",
+      "build/eco/src/rtl/cluster/flow_table.sv",
+      "build/eco/src/rtl/cluster/dispatch.sv",
+      "build/eco/src/rtl/cluster/swap_control.sv",
+      "build/eco/src/rtl/cluster/hit_merge.sv",
+      "build/eco/src/rtl/cluster/ring_top.sv",
+      "build/eco/src/rtl/cluster/dpi_cluster.sv",
+      "build/eco/src/tb/dpi_cluster_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_engine0",
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=interleave",
+      "+test=hit_burst",
+      "+test=swaps",
+      "+test=ring",
+      "+test=resets",
+      "+test=protocol",
+      "+test=trackers",
+      "+test=matchers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpi_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpi_engine/config.mk",
+    "sdc": [
+      "constraints/dpi_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
