@@ -171,6 +171,17 @@ disarmed. For each byte of the flow, in order:
 So *B* is judged before *A* arms within one byte, and *d* is the distance in bytes from the most recent unpaired *A*.
 A matcher number at or above ``MATCHERS`` never matches. Each firing gives one hit (flow, rule *t*, offset of the byte).
 
+ECO revision
+~~~~~~~~~~~~
+
+In the ECO revision a rule reports at most once per flow between two closes. Each tracker *t* of a flow has a fired bit *f*, held
+in bit 240 + *t* of context half 1. In step 2 above the tracker is disarmed exactly as in the base design, but the rule fires only
+if *f* is 0, and firing sets *f*. Steps 1 and 3 are unchanged, so every field of the context but the spare bits has the same value
+in both revisions, and a fired rule's tracker still arms and disarms. A close clears every fired bit of its flow, because the flow
+restarts from the empty context. The fired bits travel with the context through saves, swaps and the spill store, so a flow keeps
+its fired rules when it moves to another engine, and a context filled over ``ctx_in_`` with spare bit *t* set has rule *t* fired.
+Several firings of one rule in one lane group give one hit, at the first of them.
+
 Context word
 ------------
 
