@@ -106,3 +106,22 @@ $(BUILD)/signoff/dpi_engine_eco/verdict.txt: $(addprefix $(ECO_ENGINE_RESULTS)/6
 $(BUILD)/signoff/dpi_cluster_eco/verdict.txt: $(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,gds def) $(ECO_CLUSTER_ENGINE_VIEWS) \
   $(ECO_STAMP) $(PROJECT)/signoff/dpi_cluster_eco.toml
 	$(call signoff_level,dpi_cluster_eco)
+
+# hand-off views of the ECO revision; the cluster's abstract is the base one
+ECO_CLUSTER_HANDOFF_VIEWS := $(CLUSTER_BUILD)/cluster_views_eco
+
+$(ECO_CLUSTER_HANDOFF_VIEWS)/dpi_cluster_%.lib: $(ECO_CLUSTER_RESULTS)/6_final.odb $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.sdc \
+  $(CLUSTER_FLOW)/engine_views.tcl $(ECO_CLUSTER_VIEWS)/dpi_engine_%.lib
+	mkdir -p $(@D)
+	$(ECO_CLUSTER_STEP) run RUN_SCRIPT=$(CLUSTER_FLOW)/engine_views.tcl RUN_LOG_NAME_STEM=cluster_view_$* \
+	  ENGINE_DB=$< VIEW_NAME=dpi_cluster VIEW_SDC=$(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	  VIEW_LIBS="$(CLUSTER_CORNER_LIBS_$*) $(CHECK_SRAM_LIBS) $(ECO_CLUSTER_VIEWS)/dpi_engine_$*.lib"
+
+$(ECO_CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call handoff_files,dpi_engine_eco,$(ECO_ENGINE_RESULTS),$(ECO_CLUSTER_VIEWS),dpi_engine))
+$(eval $(call handoff_files,dpi_cluster_eco,$(ECO_CLUSTER_RESULTS),$(ECO_CLUSTER_HANDOFF_VIEWS),dpi_cluster))
+
+handoff: $(HANDOFF_FILES)

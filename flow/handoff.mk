@@ -24,23 +24,24 @@ $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_RESULTS)/6_final.odb $(CLUST
 	$(CLUSTER_STEP) run RUN_SCRIPT=$(CLUSTER_FLOW)/engine_views.tcl RUN_LOG_NAME_STEM=cluster_view_lef \
 	  ENGINE_DB=$(CLUSTER_RESULTS)/6_final.odb VIEW_NAME=dpi_cluster VIEW_LEF_EXACT=1 VIEW_LEF=$@
 
-# $(1) level, $(2) results folder, $(3) folder of its LEF and Liberty
+# $(1) level, $(2) results folder, $(3) folder of its LEF and Liberty, $(4) the
+# design that the views and constraints are named after
 define handoff_files
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 $(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
 $(HANDOFF)/$(1)/$(1).spef: $(2)/6_final.slow.spef
-$(HANDOFF)/$(1)/$(1).lef: $(3)/$(1).lef
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(3)/$(1)_$(corner).lib
+$(HANDOFF)/$(1)/$(1).lef: $(3)/$(4).lef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(3)/$(4)_$(corner).lib
 )
-$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(PROJECT)/constraints/$(1).$(mode).sdc
+$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(PROJECT)/constraints/$(4).$(mode).sdc
 )
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
 endef
 
-$(eval $(call handoff_files,dpi_engine,$(ENGINE_RESULTS),$(CLUSTER_VIEWS)))
-$(eval $(call handoff_files,dpi_cluster,$(CLUSTER_RESULTS),$(CLUSTER_HANDOFF_VIEWS)))
+$(eval $(call handoff_files,dpi_engine,$(ENGINE_RESULTS),$(CLUSTER_VIEWS),dpi_engine))
+$(eval $(call handoff_files,dpi_cluster,$(CLUSTER_RESULTS),$(CLUSTER_HANDOFF_VIEWS),dpi_cluster))
 
-$(HANDOFF_FILES):
+$(HANDOFF)/%:
 	mkdir -p $(@D)
 	cp $< $@
 
