@@ -82,7 +82,7 @@ $(CHECKS)/scan_cut.txt: $(PROJECT)/tb/scan_shift_tb.sv $(PROJECT)/scripts/scan_s
 
 # four-state simulation of each level's RTL: no control output unknown after reset
 FOUR_STATE_FILES = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT)/designs/$(1)$(CHECK_DESIGN_SUFFIX).json"))["files"]))')) \
-  $(wildcard $(PROJECT)/sim/*.sv) $(PROJECT)/tb/four_state_tb.sv
+  $(wildcard $(PROJECT)/sim/*.sv) $(if $(CHECK_DESIGN_SUFFIX),$(BUILD)/eco/src,$(PROJECT))/tb/four_state_tb.sv
 
 define four_state
 	$(need_simulator)
