@@ -123,3 +123,12 @@ except = ["u_context_store.active_spare*", "u_rule_tracker.fired*",
   "_63587_", "_63588_", "_63589_", "_63590_", "_63591_", "_63592_", "_63593_", "_63594_",
   "_53859_", "hold8012", "hold8035", "hold8060", "hold8394", "rebuffer10232", "rebuffer2074"]
 reason = "the functional ECO of the rule tracker, made on the routed base layout; removed, added and shifted cells as listed above"
+
+# At most 300 cells added or moved per engine, split so that the sum holds.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 50
