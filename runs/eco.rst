@@ -1,0 +1,127 @@
+Functional ECO: each rule reports once per flow
+================================================
+
+The ECO revision adds a fired bit to each of the 16 rule trackers of an engine (Specification,
+section ECO revision). Its RTL is the frozen RTL with ``eco/rtl.patch`` applied, and its layout is
+the routed base engine (R11) changed by ``flow/dpi_engine/eco_rule_once.tcl``. The cluster keeps
+its own layout (R13) and takes the ECO engine's views and GDS.
+
+Engine layout (R19)
+-------------------
+
+The script reads the base database and the base SPEF of each corner, adds the cells by the
+registers' names, places them among each tracker's four report flops, legalizes them with every
+other cell locked, repairs, and routes again the nets that changed. The first trial tapped the
+``QN`` of ``e3_valid`` directly with an inverter placed among the trackers. That net already ends
+tracker loop paths, and the extra wire took its slew to 579 ps and setup to -195.4 ps at global
+route. Each select now feeds one inverter beside its own flop, and the trackers take the copies.
+The router's setup repair then resized 14,534 cells of the frozen layout for slack and area. It
+now repairs only failing paths, a few cells at a time, and moves no cell (``tools/hooks``).
+
+.. list-table:: Slack on the router's timer, worst over both corners (no sign-off derates)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+   * - base layout, base SPEF
+     - +16.4
+     - +10.9
+   * - ECO cells placed, global route estimates
+     - -14.8
+     - +13.1
+   * - after repair (18 buffers, 36 cells resized)
+     - +11.7
+     - +13.1
+   * - routed and extracted
+     - +16.4
+     - +10.3
+
+The worst path after the change runs from ``u_context_store.e3_change`` through the tracker loop
+to ``u_rule_tracker.e4_fire[53]``, with the lane 3 report gate (``AND3x1``, 37.5 ps) last. The
+router wired the 563 changed nets with no violation left (75 at its first pass).
+
+Engine sign-off, partial (R20)
+------------------------------
+
+``signoff run signoff/dpi_engine_eco.toml --only frozen,equiv,slack,electrical`` on commit 59bc294,
+then ``--only frozen,goals``::
+
+  PASS  equiv        6 of 6 items passed, 556 s
+  PASS  electrical   13 of 13 items passed, 1345 s
+  PASS  slack        36 of 36 items passed, 1346 s
+  figures: period_ns=0.909 setup_slack_ns=0.028269 hold_slack_ns=0.009421
+  PASS  frozen       7 of 7 items passed, 358 s
+
+The first frozen run failed on the clock tree (the 16 removed ``active_spare`` flops and the 16
+added fired flops) and on placement (the 32 removed cells and seven cells that the legalizer
+shifted by up to 0.81 um around five resized ones). These are now listed under ``except``.
+
+.. list-table:: Engine, base (R17) against ECO (R20)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup slack, SS
+     - +32.1 ps
+     - +28.3 ps
+   * - hold slack, FF
+     - +9.9 ps
+     - +9.4 ps
+   * - cells added, moved, resized, removed
+     - -
+     - 214, 7, 30, 32
+   * - nets routed again
+     - -
+     - 563
+
+Equivalence compares the ECO netlist with the patched RTL's own synthesis (45,080 cells against
+the base's 45,013), register by register, with ``scan_en`` at 0.
+
+Cluster revision (R21)
+----------------------
+
+The engine's LEF written from the ECO database equals the base one, so the cluster's placement and
+routing stand. The ECO engine's Liberty was written for the slow, typical and fast corners, each in
+a session of its own, and the cluster's GDS was merged again with the ECO engine's layout. The GDS
+check passes (four engines, no cluster metal in the M7 bands).
+
+Project checks on the ECO revision (C3)
+---------------------------------------
+
+``make checks CHECK_STAGE=final CHECK_REVISION=eco``, run check by check on commit 59bc294:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (C2)
+     - ECO (C3)
+   * - flat setup, SS
+     - +14.7 ps
+     - +15.1 ps
+   * - flat hold, FF
+     - +11.3 ps
+     - +10.3 ps (``u_engine3/u_rule_tracker.fired[14]`` scan input)
+   * - skew at the port registers (bar 45.5 ps)
+     - 20.6 ps
+     - 20.8 ps
+   * - scan shift, engine and cluster
+     - pass
+     - pass (chains keep their lengths, 6,535 engine flops)
+   * - four-state, engine and cluster
+     - pass
+     - pass, with one hit per flow expected
+   * - utilization, SLVT share
+     - 45.4%, 4.0% and 8.0%
+     - 45.4%, 4.0% and 8.0%
+
+The four-state bench failed on the ECO RTL before its patch (2 hits where the base gives 16), as
+the rule requires, and passes with ``eco/four_state.patch``.
+
+Not run yet
+-----------
+
+The whole sign-off runs of both ECO levels, with the testbench, coverage, mutants, power, IR drop,
+DRC and LVS, have not been run. Until they end SIGNOFF PASS, the ECO revision is not signed off.
