@@ -218,3 +218,47 @@ of each run gives its paths, diagnosis and the fix that followed.
      - LVS clean; DRC not reported
      - as R13
      - `cluster layout <cluster_route.rst>`_
+   * - R19
+     - engine ECO
+     - 59bc294
+     - ECO on the routed engine, GDS
+     - +16.4 (router's timer)
+     - 0
+     - +10.3 ps (router's timer)
+     - none
+     - 0 from the router
+     - 214 cells added, 32 removed, 45.4% utilization
+     - `functional ECO <eco.rst>`_
+   * - R20
+     - engine ECO
+     - 59bc294
+     - sign-off: frozen, equivalence, slack, electrical
+     - +28.3
+     - 0
+     - +9.4 ps at FF
+     - -
+     - not run
+     - as R19
+     - `functional ECO <eco.rst>`_
+   * - R21
+     - cluster ECO
+     - 59bc294
+     - ECO engine's views and GDS merged into the base cluster layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as R13
+     - `functional ECO <eco.rst>`_
+   * - R22
+     - cluster ECO
+     - 1b0e710
+     - sign-off: frozen and targets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no cluster cell changed
+     - `functional ECO <eco.rst>`_

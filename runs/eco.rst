@@ -87,6 +87,19 @@ routing stand. The ECO engine's Liberty was written for the slow, typical and fa
 a session of its own, and the cluster's GDS was merged again with the ECO engine's layout. The GDS
 check passes (four engines, no cluster metal in the M7 bands).
 
+Cluster sign-off, partial (R22)
+-------------------------------
+
+``signoff run signoff/dpi_cluster_eco.toml --only frozen,goals`` on commit 1b0e710::
+
+  PASS  frozen       4 of 4 items passed, 230 s
+
+The command refuses a frozen start that equals the final layout, and the cluster's ECO layout is a
+copy of the base one, so the start is the base layout's netlist, which keeps ports, netlist, clock
+tree and logic. No cluster cell was added, removed or resized. A run with slack and electrical on
+the ECO engine's views was stopped after 15 minutes, because with the base cluster's whole run
+beside it the machine had no memory left.
+
 Project checks on the ECO revision (C3)
 ---------------------------------------
 
