@@ -197,8 +197,12 @@ class EngineConfig:
         return True
 
 
-def step(context, vector, config):
-    """Runs one byte with class vector `vector` through a context; returns the rules fired."""
+def step(context, vector, config, eco=False):
+    """Runs one byte with class vector `vector` through a context; returns the rules fired.
+
+    With `eco`, a rule whose fired bit is set in the context's spare field is disarmed as usual
+    but gives no hit, and a rule that fires sets its bit.
+    """
     matchers, trackers = config.compiled()
     window = [vector] + context.history
     matched = []
@@ -223,8 +227,11 @@ def step(context, vector, config):
         if state != DISARMED:
             state += 1
         if matches(matcher_b) and 1 <= state <= limit and state != DISARMED:
-            fired.append(t)
             state = DISARMED
+            if not (eco and (context.spare >> t) & 1):
+                fired.append(t)
+            if eco:
+                context.spare |= 1 << t
         if matches(matcher_a):
             state = 0
         context.trackers[t] = state
@@ -258,12 +265,13 @@ def issue_cycles(runs):
 
 
 class Cluster:
-    """Transaction-level model of dpi_cluster."""
+    """Transaction-level model of dpi_cluster, or with `eco` of its ECO revision."""
 
-    def __init__(self, matchers=32):
+    def __init__(self, matchers=32, eco=False):
         if not 24 <= matchers <= 48:
             raise ValueError("MATCHERS is accepted from 24 to 48")
         self.matchers = matchers
+        self.eco = eco
         self.engines = [EngineConfig(matchers) for _ in range(ENGINES)]
         self.beats = 0
         self.core_in_reset = False
@@ -432,7 +440,7 @@ class Cluster:
         hits = []
         for lane in range(byte_count):
             offset = context.counter
-            for rule in step(context, config.class_vector(data[lane]), config):
+            for rule in step(context, config.class_vector(data[lane]), config, self.eco):
                 hits.append(Hit(flow, rule, offset, beat_index, lane))
         if eop:
             del self.open_packets[flow]

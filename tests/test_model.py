@@ -1,4 +1,5 @@
 import os
+import random
 import sys
 
 import pytest
@@ -30,11 +31,11 @@ def config(trackers, matchers=None):
     return engine
 
 
-def run(engine, stream, context=None):
+def run(engine, stream, context=None, eco=False):
     context = context or dm.Context()
     fired = []
     for offset, value in enumerate(stream):
-        for rule in dm.step(context, engine.class_vector(value), engine):
+        for rule in dm.step(context, engine.class_vector(value), engine, eco):
             fired.append((rule, offset))
     return fired, context
 
@@ -135,8 +136,8 @@ def test_no_match_reaches_back_past_the_start_of_the_flow():
     assert fired == [(0, 2)]
 
 
-def cluster_with(trackers, matchers=None):
-    cluster = dm.Cluster(24)
+def cluster_with(trackers, matchers=None, eco=False):
+    cluster = dm.Cluster(24, eco)
     template = config(trackers, matchers)
     for engine in cluster.engines:
         engine.class_table = list(template.class_table)
@@ -186,6 +187,116 @@ def test_byte_counter_wraps():
     cluster.contexts[400].trackers[0] = 0
     _, hits = cluster.beat(400, [B_BYTE, A_BYTE, B_BYTE], 3, True, True, False)
     assert [hit.offset for hit in hits] == [0xFFFFFFFF, 1]
+
+
+# ECO revision
+
+def test_eco_rule_reports_once_per_flow():
+    engine = config({0: (10, 0, 1)})
+    stream = [A_BYTE, B_BYTE, B_BYTE, A_BYTE, IDLE, B_BYTE, A_BYTE, B_BYTE]
+    fired, base = run(engine, stream)
+    assert fired == [(0, 1), (0, 5), (0, 7)]
+    fired, context = run(engine, stream, eco=True)
+    assert fired == [(0, 1)]
+    assert context.spare == 1
+    assert base.spare == 0
+
+
+def test_eco_changes_no_field_but_the_spare_bits():
+    engine = config({0: (3, 0, 1), 1: (40, 1, 0), 2: (1, 0, 0), 5: (7, 1, 1)})
+    generator = random.Random(5)
+    stream = [generator.choice([IDLE, A_BYTE, B_BYTE, AB_BYTE]) for _ in range(400)]
+    base_fired, base = run(engine, stream)
+    eco_fired, context = run(engine, stream, eco=True)
+    assert base.pack()[0] == context.pack()[0]
+    assert base.trackers == context.trackers
+    rules = {rule for rule, _ in base_fired}
+    assert len(base_fired) > 4 * len(rules)
+    first = [(rule, min(offset for fired, offset in base_fired if fired == rule)) for rule in rules]
+    assert eco_fired == sorted(first, key=lambda hit: (hit[1], hit[0]))
+    assert context.spare == sum(1 << rule for rule in rules)
+
+
+def test_eco_fired_tracker_still_arms_and_disarms():
+    engine = config({0: (2, 0, 1)})
+    _, context = run(engine, [A_BYTE, B_BYTE, A_BYTE], eco=True)
+    assert context.trackers[0] == 0
+    _, context = run(engine, [B_BYTE], context, eco=True)
+    assert context.trackers[0] == dm.DISARMED
+    assert context.spare == 1
+
+
+def test_eco_filled_context_holds_its_fired_rules_back():
+    engine = config({0: (1, 0, 1), 1: (1, 0, 1), 2: (1, 0, 1)})
+    context = dm.Context(spare=0b101)
+    fired, context = run(engine, [A_BYTE, B_BYTE], context, eco=True)
+    assert fired == [(1, 1)]
+    assert context.pack()[1] >> 240 == 0b111
+
+
+def test_base_carries_the_spare_bits_unchanged():
+    engine = config({0: (1, 0, 1)})
+    context = dm.Context(spare=0xA5A5)
+    fired, context = run(engine, [A_BYTE, B_BYTE, A_BYTE, B_BYTE], context)
+    assert fired == [(0, 1), (0, 3)]
+    assert context.spare == 0xA5A5
+
+
+def test_eco_several_firings_in_one_lane_group_give_one_hit():
+    base = cluster_with({0: (1, 0, 1)})
+    eco = cluster_with({0: (1, 0, 1)}, eco=True)
+    data = [A_BYTE] + [AB_BYTE] * 7
+    _, hits = base.beat(300, data, 8, True, True, False)
+    assert [hit.lane for hit in hits] == [1, 2, 3, 4, 5, 6, 7]
+    _, hits = eco.beat(300, data, 8, True, True, False)
+    assert [(hit.rule, hit.offset, hit.lane) for hit in hits] == [(0, 1, 1)]
+    _, hits = eco.beat(300, data, 8, True, True, False)
+    assert hits == []
+
+
+def test_eco_close_clears_the_fired_bits():
+    cluster = cluster_with({0: (1, 0, 1), 1: (5, 1, 0)}, eco=True)
+    _, hits = cluster.beat(300, [A_BYTE, B_BYTE, A_BYTE], 3, True, True, False)
+    assert [(hit.rule, hit.offset) for hit in hits] == [(0, 1), (1, 2)]
+    _, hits = cluster.beat(300, [B_BYTE, A_BYTE, B_BYTE], 3, True, True, True)
+    assert hits == []
+    assert cluster.contexts[300].spare == 0
+    _, hits = cluster.beat(300, [A_BYTE, B_BYTE, A_BYTE], 3, True, True, False)
+    assert [(hit.rule, hit.offset) for hit in hits] == [(0, 1), (1, 2)]
+    assert cluster.contexts[300].spare == 0b11
+
+
+def test_eco_fired_bits_move_with_the_flow_to_another_engine():
+    cluster = cluster_with({0: (1, 0, 1), 1: (1, 0, 1)}, eco=True)
+    flow = 7
+    cluster.announce_miss(0)
+    _, hits = cluster.beat(flow, [A_BYTE, B_BYTE], 2, True, True, False)
+    assert cluster.resident_engine(flow) == 0
+    assert [hit.rule for hit in hits] == [0, 1]
+
+    # every other slot of engine 0 used, so that the flow's slot is the oldest
+    slot = cluster.location[flow][1]
+    for other in range(dm.SLOTS):
+        if other != slot:
+            cluster.beat(cluster.slot_flow[0][other], [IDLE], 1, True, True, False)
+    assert cluster.victim(0) == slot
+    cluster.announce_miss(0)
+    cluster.beat(8, [IDLE], 1, True, True, False)
+    assert cluster.resident_engine(flow) is None
+
+    cluster.announce_miss(1)
+    _, hits = cluster.beat(flow, [A_BYTE, B_BYTE], 2, True, True, False)
+    assert cluster.resident_engine(flow) == 1
+    assert hits == []
+    assert cluster.contexts[flow].spare == 0b11
+
+
+def test_eco_core_reset_clears_the_fired_bits():
+    cluster = cluster_with({0: (1, 0, 1)}, eco=True)
+    cluster.beat(300, [A_BYTE, B_BYTE], 2, True, True, False)
+    assert cluster.contexts[300].spare == 1
+    cluster.core_reset()
+    assert cluster.contexts[300].spare == 0
 
 
 # packet rules
