@@ -180,7 +180,9 @@ if *f* is 0, and firing sets *f*. Steps 1 and 3 are unchanged, so every field of
 in both revisions, and a fired rule's tracker still arms and disarms. A close clears every fired bit of its flow, because the flow
 restarts from the empty context. The fired bits travel with the context through saves, swaps and the spill store, so a flow keeps
 its fired rules when it moves to another engine, and a context filled over ``ctx_in_`` with spare bit *t* set has rule *t* fired.
-Several firings of one rule in one lane group give one hit, at the first of them.
+Several firings of one rule in one lane group give one hit, at the first of them. The bytes of a closing packet still see
+the fired bits, which are cleared for the bytes after the close. A core reset empties every slot, so it clears them too. Writing
+a tracker over the ring leaves the fired bits of every flow as they are.
 
 Context word
 ------------
