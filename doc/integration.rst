@@ -9,10 +9,9 @@ Interface document, and the derivation of the sizes below is in the Specificatio
 Views
 -----
 
-The hand-off set below is written from each level's routed database, which the flow does not reach yet. Until then the only
-views that exist are the engine's abstract and timing views written from its placed database (``make cluster-views``), which the
-cluster's own flow reads. The ECO revision will have its own set, because both revisions ship until the customer decides on the
-change.
+The hand-off set below is written from each level's routed database by ``make handoff``. The engine's abstract and timing
+views are the ones that the cluster's own flow reads. The ECO revision has its own set, because both revisions ship until the
+customer decides on the change. The engine's abstract is the same in both, so one cluster floorplan and routing serve both.
 
 .. list-table::
    :header-rows: 1
