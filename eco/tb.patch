@@ -1,6 +1,5 @@
-diff -ruN a/tb/dpi_cluster_tb.sv b/tb/dpi_cluster_tb.sv
---- a/tb/dpi_cluster_tb.sv	2026-12-20 17:31:55.098156794 +0000
-+++ b/tb/dpi_cluster_tb.sv	2026-12-20 18:01:19.819373699 +0000
+--- a/tb/dpi_cluster_tb.sv
++++ b/tb/dpi_cluster_tb.sv
 @@ -114,6 +114,8 @@
    logic [127:0] expected [HIT_DEPTH];
    string test_name;
@@ -123,9 +122,8 @@ diff -ruN a/tb/dpi_cluster_tb.sv b/tb/dpi_cluster_tb.sv
          end
          OP_HIT_READY: begin
            ready_mode = op[1:0];
-diff -ruN a/tb/dpi_engine_tb.sv b/tb/dpi_engine_tb.sv
---- a/tb/dpi_engine_tb.sv	2026-12-20 17:31:55.101501263 +0000
-+++ b/tb/dpi_engine_tb.sv	2026-12-20 18:01:30.234294868 +0000
+--- a/tb/dpi_engine_tb.sv
++++ b/tb/dpi_engine_tb.sv
 @@ -288,7 +288,10 @@
          state++;
        end
