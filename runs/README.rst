@@ -262,3 +262,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - no cluster cell changed
      - `functional ECO <eco.rst>`_
+   * - R23
+     - engine ECO
+     - 6c5e17a
+     - sign-off: testbench and coverage of the ECO revision
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lines 99.8%, branches 99.3%
+     - `functional ECO <eco.rst>`_

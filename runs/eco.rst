@@ -79,6 +79,17 @@ shifted by up to 0.81 um around five resized ones). These are now listed under `
 Equivalence compares the ECO netlist with the patched RTL's own synthesis (45,080 cells against
 the base's 45,013), register by register, with ``scan_en`` at 0.
 
+The testbench and coverage ran on the ECO revision with ``--only lock,design,bench,coverage``
+(run R23, commit 6c5e17a, with the testbench patch of b046097)::
+
+  PASS  bench        16 of 16 items passed, 817 s
+  PASS  coverage     3 of 3 items passed, 832 s
+  figures: bench_workload_start_ns=2987 bench_workload_end_ns=4848.6 bench_engine_duty_pct=100 bench_max_latency_cycles=12
+
+Coverage is 99.8% of lines and 99.3% of branches. The ECO's testbench was first run against the
+base RTL, where every run that gives hits fails (``workload``: "extra hit: flow 385 rule 1 offset
+88"; the engine bench's ``victims``: "slot 1 evicted half 1 000...0, expected 0001...0").
+
 Cluster revision (R21)
 ----------------------
 
