@@ -273,3 +273,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - lines 99.8%, branches 99.3%
      - `functional ECO <eco.rst>`_
+   * - R25
+     - engine ECO
+     - 6c5e17a
+     - sign-off: gate-level simulation and mutants of the ECO revision
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 27 of 30, 19 of 20
+     - `functional ECO <eco.rst>`_

@@ -90,6 +90,16 @@ Coverage is 99.8% of lines and 99.3% of branches. The ECO's testbench was first 
 base RTL, where every run that gives hits fails (``workload``: "extra hit: flow 385 rule 1 offset
 88"; the engine bench's ``victims``: "slot 1 evicted half 1 000...0, expected 0001...0").
 
+Gate-level simulation and mutants ran with ``--only mutants,gatesim`` (run R25, commit 6c5e17a)::
+
+  PASS  gatesim      24 of 24 items passed, 1414 s
+  PASS  mutants      2 of 2 items passed, 2097 s
+
+The mutants caught 27 of 30 (bar 26) and 19 of 20 in control logic (bar 14). The survivors are the
+base revision's own: numbers 1, 20 and 21 in ``slot_lru``'s pin comparison and 94, the ring
+node's ``armed`` held at 1 (``runs/engine_bench.rst``, Survivors). No mutant in the ECO's own
+logic survived.
+
 Cluster revision (R21)
 ----------------------
 
@@ -147,5 +157,7 @@ the rule requires, and passes with ``eco/four_state.patch``.
 Not run yet
 -----------
 
-The whole sign-off runs of both ECO levels, with the testbench, coverage, mutants, power, IR drop,
-DRC and LVS, have not been run. Until they end SIGNOFF PASS, the ECO revision is not signed off.
+No whole sign-off run of either ECO level has been made. At the engine, the checks run so far
+(R20, R23, R25) leave out power, IR drop, routing, DRC, LVS, clocks, crossings, the constraint
+checks and the record. At the cluster only the frozen check has run (R22). Until a whole run of
+each level ends SIGNOFF PASS, the ECO revision is not signed off.
