@@ -284,3 +284,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - mutants 27 of 30, 19 of 20
      - `functional ECO <eco.rst>`_
+   * - R24
+     - cluster
+     - 04f2d9e (layout R13)
+     - whole sign-off run with --record, SIGNOFF PASS (29 checks)
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - as R13
+     - `cluster layout <cluster_route.rst>`_

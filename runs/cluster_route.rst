@@ -2,7 +2,7 @@ Cluster layout and whole sign-off runs
 ======================================
 
 The sections from *Rebuild, GDS merge and grid* on hold the current figures: the layouts of runs
-R12 and R13 and the sign-off runs R15, R16 and R18. The sections before them record the first
+R12 and R13 and the sign-off runs R15, R16, R18 and R24 (SIGNOFF PASS). The sections before them record the first
 routed cluster and its first whole run, R10.
 
 Run R10 is the first whole ``signoff run`` of the routed cluster, at 4 jobs. Its layout was
@@ -226,3 +226,30 @@ checks, so it had done 290 of them at this point, and DRC, routing and the recor
 reported. At that pace DRC alone needs about another hour and a half. The figures of R16 on the
 same layout stand for IR drop until then.
 So the cluster has no row in ``runs/signoff.csv`` yet, and ``signoff/pending`` lists that.
+
+The session's stop ended R18 before it reported.
+
+Whole sign-off run R24
+----------------------
+
+Run R24 repeated R18 from the start, on the same layout (R13) at 4 jobs, started at commit
+04f2d9e with ``signoff/pending`` empty, and with ``--record``. It took 4 h 17 min, most of it in DRC,
+and ended in SIGNOFF PASS. The checks that R18 had not reported::
+
+  PASS  ir           2 of 2 items passed, 13654 s
+  PASS  routing      6 of 6 items passed, 14487 s
+  PASS  drc          3 of 3 items passed, 15420 s
+          note: the deck ran on 490 of the die's 2450 windows; --seed draws others
+          note: 272063 markers lie in 13 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dpi_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed with the figures of R18: setup +27.3 ps at SS and hold +9.0 ps at FF,
+mutants 26 of 30 and 17 of 20 with the same four survivors, coverage 99.7% of lines and 99.3% of
+branches. Static IR drop is 1.13% (7.94 mV) on the worse rail against the cluster's 1.8%, with each
+engine at the 36.21 mW of its own run and the sources where the assumed chip M8 straps cross the M7
+straps. Routing has 714.8 mm of wire, 30.2 mm of it on M7 outside the bands, and no router
+violation. DRC judged 490 of the 2,450 windows and found no marker outside the 13 rules that stock
+blocks break too. The 17 figures are the cluster's rows of ``runs/signoff.csv``.
