@@ -295,3 +295,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 490 of 2,450 windows, LVS clean
      - as R13
      - `cluster layout <cluster_route.rst>`_
+   * - R26
+     - cluster ECO
+     - 0b8d831
+     - sign-off: slack and electrical on the ECO engine's views
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - -
+     - -
+     - as R13
+     - `functional ECO <eco.rst>`_

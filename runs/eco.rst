@@ -121,6 +121,16 @@ tree and logic. No cluster cell was added, removed or resized. A run with slack 
 the ECO engine's views was stopped after 15 minutes, because with the base cluster's whole run
 beside it the machine had no memory left.
 
+Run R26 then ran ``--only slack,electrical`` on the cluster's ECO revision alone (commit 0b8d831),
+with the engines timed by the ECO engine's views::
+
+  PASS  electrical   13 of 13 items passed, 2398 s
+  PASS  slack        36 of 36 items passed, 2398 s
+  figures: period_ns=0.909 setup_slack_ns=0.027274 hold_slack_ns=0.00903
+
+These are the base cluster's figures of R24 to the picosecond, because the worst paths lie in the
+cluster's own logic and the engines' port timing did not change.
+
 Project checks on the ECO revision (C3)
 ---------------------------------------
 
@@ -159,5 +169,5 @@ Not run yet
 
 No whole sign-off run of either ECO level has been made. At the engine, the checks run so far
 (R20, R23, R25) leave out power, IR drop, routing, DRC, LVS, clocks, crossings, the constraint
-checks and the record. At the cluster only the frozen check has run (R22). Until a whole run of
+checks and the record. At the cluster only frozen, slack and electrical have run (R22, R26). Until a whole run of
 each level ends SIGNOFF PASS, the ECO revision is not signed off.
