@@ -1,5 +1,5 @@
 # Inspection cluster top level: four engine partitions, flow table, spill store.
-# Targets from the statement of work; the outline joins as a goal at RTL freeze.
+# Targets of the specification; the outline joined them at RTL freeze.
 kind = "block"
 kit = "asap7"
 
@@ -76,3 +76,8 @@ min = 88.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: 691.632 by 345.870 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 239215

@@ -1,9 +1,9 @@
 # Inspection engine partition (placed four times in the cluster).
-# Targets from the statement of work; the outline joins as a goal at RTL freeze.
+# Targets of the specification; the outline joined them at RTL freeze.
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 25,000 cells of one engine
+# planned cells of one engine, above the 45,000 of trial synthesis at 24 matchers
 cells = 50000
 
 [limits]
@@ -39,3 +39,8 @@ macro_mw = { fakeram7_256x32 = 1.5, fakeram7_64x256 = 3.0 }
 [[goal]]
 figure = "bench_engine_duty_pct"
 min = 88.8
+
+# outline frozen at RTL freeze: 164.16 um square
+[[goal]]
+figure = "die_area_um2"
+max = 26949
