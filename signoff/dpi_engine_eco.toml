@@ -112,9 +112,10 @@ plusargs = ["+test=victims", "+test=lru", "+test=patterns", "+test=limits", "+te
 
 # The ECO is a script on the base layout: the outline, pins, clock tree and
 # the places of the base cells stay as they were. It removes the active_spare
-# register and its 16 hold muxes (_63579_ to _63594_), hangs the 16 fired
-# flops on existing clock leaves. Its repair resized five cells, and the
-# placer shifted seven cells by up to 0.81 um to make room for them.
+# register and its 16 hold muxes (_63579_ to _63594_) and hangs the 16 fired
+# flops on existing clock leaves, in the active_spare flops' places in the
+# scan chains. Repair resized 30 cells in place, and the placer shifted seven
+# of them by up to 0.81 um.
 [frozen]
 start = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -124,11 +125,15 @@ except = ["u_context_store.active_spare*", "u_rule_tracker.fired*",
   "_53859_", "hold8012", "hold8035", "hold8060", "hold8394", "rebuffer10232", "rebuffer2074"]
 reason = "the functional ECO of the rule tracker, made on the routed base layout; removed, added and shifted cells as listed above"
 
-# At most 300 cells added or moved per engine, split so that the sum holds.
+# At most 300 cells added, moved or resized per engine, split so that the sum holds.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 240
 
 [[goal]]
 figure = "cells_moved"
-max = 50
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 40

@@ -54,12 +54,13 @@ if {[dict size $e4_fire] != 64 || [dict size $staging_spare] != 16 || [dict size
   error "eco: found [dict size $e4_fire] e4_fire, [dict size $staging_spare] staging_spare and [dict size $active_spare] active_spare flops"
 }
 
-# wired signals before the change: pins and places of every routed net
+# wired signals before the change: pins, masters and places of every routed
+# net. The master counts, since a cell resized in place has other pin shapes.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -348,8 +349,27 @@ puts "eco: after repair, [expr {[llength [$block getInsts]] - $before}] more cel
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# every net whose pins changed or moved is routed again
-set rerouted 0
+# cells of the base layout whose master changed
+proc resized_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::original $name] && [dict get $::original $name] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set resized [resized_cells]
+puts "eco: [llength $resized] cells resized in place"
+foreach inst $resized {
+  puts "eco: resized [$inst getName] [dict get $original [$inst getName]] -> [[$inst getMaster] getName]"
+}
+
+# Every net whose pins, masters or places changed loses its wires. The
+# incremental global route has already removed those of the nets it routed.
+set destroyed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial]} {
@@ -358,10 +378,36 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $routed $name] || [dict get $routed $name] ne [net_signature $net]} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr destroyed
   }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $destroyed more nets lose their wires here"
+
+set rerouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend rerouted [$net getName]
+  }
+}
+foreach name [lsort $rerouted] {
+  puts "eco: route again $name"
+}
+puts "eco: [llength $rerouted] nets to route again"
+
+# a resized cell's old wires may miss its new pins
+set kept {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend kept "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $kept] > 0} {
+  error "eco: [llength $kept] pins of resized cells keep their old wires: [lrange $kept 0 9]"
+}
+puts "eco: every net of the [llength $resized] resized cells is routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt -verbose 1
 filler_placement $::env(ROUTED_FILL_CELLS)
