@@ -4,6 +4,11 @@ PYTHON := python3
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 
+# make judges stages by the content of committed files, not by checkout dates
+ifeq ($(MAKELEVEL),0)
+CONTENT_DATES := $(shell $(PYTHON) $(PROJECT)/scripts/content_dates.py --root $(PROJECT) --table $(BUILD)/content_dates.json)
+endif
+
 .DEFAULT_GOAL := engine-place
 
 include tools/tools.mk

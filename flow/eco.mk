@@ -98,14 +98,15 @@ eco: eco-engine-route eco-cluster
 $(ECO_SOURCES)/rtl/%.sv $(ECO_SOURCES)/tb/%.sv: $(ECO_STAMP) ;
 
 SIGNOFF_LEVELS += dpi_engine_eco dpi_cluster_eco
+signoff-layouts: eco eco-engine-synth eco-sources $(ECO_CLUSTER_RESULTS)/6_final.slow.spef
 
 $(BUILD)/signoff/dpi_engine_eco/verdict.txt: $(addprefix $(ECO_ENGINE_RESULTS)/6_final.,gds def) $(ECO_ENGINE_SYNTH)/synth.v \
-  $(PROJECT)/signoff/dpi_engine_eco.toml
-	$(call signoff_level,dpi_engine_eco)
+  $(ECO_STAMP) $(PROJECT)/signoff/dpi_engine_eco.toml
+	$(call signoff_level,dpi_engine_eco,$(SIGNOFF_CORES))
 
 $(BUILD)/signoff/dpi_cluster_eco/verdict.txt: $(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,gds def) $(ECO_CLUSTER_ENGINE_VIEWS) \
-  $(ECO_STAMP) $(PROJECT)/signoff/dpi_cluster_eco.toml
-	$(call signoff_level,dpi_cluster_eco)
+  $(ECO_STAMP) $(PROJECT)/signoff/dpi_cluster_eco.toml | $(BUILD)/signoff/dpi_engine_eco/verdict.txt
+	$(call signoff_level,dpi_cluster_eco,$(SIGNOFF_CORES))
 
 # hand-off views of the ECO revision; the cluster's abstract is the base one
 ECO_CLUSTER_HANDOFF_VIEWS := $(CLUSTER_BUILD)/cluster_views_eco
@@ -123,5 +124,10 @@ $(ECO_CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_HANDOFF_VIEWS)/dpi_clust
 
 $(eval $(call handoff_files,dpi_engine_eco,$(ECO_ENGINE_RESULTS),$(ECO_CLUSTER_VIEWS),dpi_engine))
 $(eval $(call handoff_files,dpi_cluster_eco,$(ECO_CLUSTER_RESULTS),$(ECO_CLUSTER_HANDOFF_VIEWS),dpi_cluster))
+
+$(HANDOFF)/dpi_cluster_eco/lef_bands.txt: $(HANDOFF)/dpi_cluster_eco/dpi_cluster_eco.lef $(PROJECT)/scripts/lef_bands.py $(CLUSTER_PLAN)/floorplan.tcl
+	$(lef_bands)
+
+HANDOFF_FILES += $(HANDOFF)/dpi_cluster_eco/lef_bands.txt
 
 handoff: $(HANDOFF_FILES)

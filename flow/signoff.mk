@@ -245,33 +245,52 @@ checks-summary:
 	echo "checks on the $(CHECK_STAGE) layouts: $$failed not as expected"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of every level from its final layout, one at a time, then the checks
+# Sign-off of every level from its final layout. A level's last report is
+# reused when it passed whole on inputs and a configuration of the same
+# content, so a stopped run resumes where it stopped. Each run's wall time and
+# peak memory go to LEVEL.usage.json beside its log.
 SIGNOFF_LEVELS := dpi_engine dpi_cluster
 SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
+SIGNOFF_CORES := 7
 
-# $(1) level; a run passes only with SIGNOFF PASS, since OPEN leaves items pending
+# $(1) level, $(2) cores; a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
 	rm -f $@ && mkdir -p $(BUILD)/signoff
-	cd $(PROJECT) && signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
-	  grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -1 > $@.partial
+	cd $(PROJECT) && if $(PYTHON) scripts/signoff_reuse.py check $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1).inputs.json \
+	  > $(BUILD)/signoff/$(1).reuse.log; then \
+	  cat $(BUILD)/signoff/$(1).reuse.log; \
+	else \
+	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json && \
+	  $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
+	    signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+	fi; \
+	grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -1 > $@.partial
 	cat $@.partial
 	grep -q '^SIGNOFF PASS' $@.partial
 	mv $@.partial $@
 endef
 
-$(BUILD)/signoff/dpi_engine/verdict.txt: $(addprefix $(ENGINE_RESULTS)/6_final.,gds def) $(PROJECT)/signoff/dpi_engine.toml
-	$(call signoff_level,dpi_engine)
+$(BUILD)/signoff/dpi_engine/verdict.txt: $(addprefix $(ENGINE_RESULTS)/6_final.,gds def) $(ENGINE_SYNTH)/synth.v \
+  $(PROJECT)/signoff/dpi_engine.toml
+	$(call signoff_level,dpi_engine,$(SIGNOFF_CORES))
 
-# the cluster runs after the engine, since the list is made in order
+# the cluster's power and levels checks read the engine's passed report
 $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final.,gds def) $(CLUSTER_ENGINE_VIEWS) \
-  $(PROJECT)/signoff/dpi_cluster.toml
-	$(call signoff_level,dpi_cluster)
+  $(PROJECT)/signoff/dpi_cluster.toml | $(BUILD)/signoff/dpi_engine/verdict.txt
+	$(call signoff_level,dpi_cluster,$(SIGNOFF_CORES))
 
-.PHONY: signoff
+# Layouts first, one step at a time at the flow's fixed thread count. The
+# sign-off runs then go two at a time: both engines, then both clusters, each
+# cluster once its own engine has passed.
+SIGNOFF_AT_ONCE := 2
+
+.PHONY: signoff signoff-layouts
+signoff-layouts: engine-route cluster-route $(call CLUSTER_SPEF,slow) $(call CLUSTER_SPEF,fast)
+
 signoff:
 	@rm -f $(SIGNOFF_VERDICTS)
-	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $(SIGNOFF_VERDICTS) $(call CLUSTER_SPEF,slow) $(call CLUSTER_SPEF,fast) \
-	  $(ECO_CLUSTER_RESULTS)/6_final.slow.spef
+	@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-layouts || { echo "signoff: a layout could not be built"; exit 1; }
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(SIGNOFF_VERDICTS)
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final CHECK_REVISION=eco
 	@failed=0; \
@@ -281,5 +300,6 @@ signoff:
 	done; \
 	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final > /dev/null || { echo "signoff: the project's checks fail"; failed=1; }; \
 	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final CHECK_REVISION=eco > /dev/null || { echo "signoff: the project's checks of the ECO revision fail"; failed=1; }; \
+	$(PYTHON) $(PROJECT)/scripts/signoff_usage.py $(BUILD)/signoff $(SIGNOFF_LEVELS); \
 	[ $$failed -eq 0 ] && echo "signoff: every level signed off and every check passed"; \
 	[ $$failed -eq 0 ]
