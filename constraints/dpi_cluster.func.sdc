@@ -57,16 +57,19 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Scan ports carry nothing that is sampled in functional mode or in capture,
 # so they keep only a tenth of the core period outside. Shift mode times them.
-for {set chain 0} {$chain < [llength [get_ports scan_in[*]]]} {incr chain} {
-  if {$chain % 10 == 9 || $chain == 45} {
-    set outside $ring_outside
-  } else {
-    set outside $core_outside
+# the list is written from the flow's chain lists by scripts/scan_ports.py
+set scan_ports {clk {0 1 2 3 4 5 6 7 8 10 11 12 13 14 15 16 17 18 20 21 22 23 24 25 26 27 28 30 31 32 33 34 35 36 37 38 40 41 42 43 44} ring_clk {9 19 29 39 45}}
+if {[llength [get_ports scan_in[*]]] != [llength [concat {*}[dict values $scan_ports]]]} {
+  error "scan ports: the constraints list [llength [concat {*}[dict values $scan_ports]]] chains"
+}
+foreach {clock chains} $scan_ports {
+  set outside [at_mean_arrival $clock]
+  foreach chain $chains {
+    set_input_delay {*}$outside -max 91 [get_ports scan_in[$chain]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$outside -max 91 [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
   }
-  set_input_delay {*}$outside -max 91 [get_ports scan_in[$chain]]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-  set_output_delay {*}$outside -max 91 [get_ports scan_out[$chain]]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
 }
 
 # Crossings of the cluster's own ring node (node 0) and the asynchronous
