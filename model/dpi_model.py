@@ -37,6 +37,8 @@ LIMIT_MAX = 32766
 COUNTER_MASK = 0xFFFFFFFF
 STATUS_MAX = 0xFFFF
 
+ECO_FORMS = ("gate_reports", "stop_rearming")
+
 # ring header
 HDR_WRITE = 1 << 31
 HDR_ERROR = 1 << 27
@@ -197,12 +199,29 @@ class EngineConfig:
         return True
 
 
+def eco_form(eco):
+    """ECO form that a model's `eco` argument selects, or None for the base revision.
+
+    True selects "gate_reports", the form that is built.
+    """
+    if eco is True:
+        return "gate_reports"
+    if not eco:
+        return None
+    if eco not in ECO_FORMS:
+        raise ValueError(f"unknown ECO form {eco!r}, expected one of {ECO_FORMS}")
+    return eco
+
+
 def step(context, vector, config, eco=False):
     """Runs one byte with class vector `vector` through a context; returns the rules fired.
 
-    With `eco`, a rule whose fired bit is set in the context's spare field is disarmed as usual
-    but gives no hit, and a rule that fires sets its bit.
+    With `eco`, a rule whose fired bit is set in the context's spare field gives no hit, and a
+    rule that fires sets its bit. In the form "gate_reports" the tracker of a fired rule still
+    arms and disarms as in the base revision. In the form "stop_rearming" it is held disarmed
+    until its flow closes.
     """
+    form = eco_form(eco)
     matchers, trackers = config.compiled()
     window = [vector] + context.history
     matched = []
@@ -223,16 +242,21 @@ def step(context, vector, config, eco=False):
 
     fired = []
     for t, (limit, matcher_a, matcher_b) in enumerate(trackers):
+        fired_before = form is not None and (context.spare >> t) & 1
+        if fired_before and form == "stop_rearming":
+            context.trackers[t] = DISARMED
+            continue
+
         state = context.trackers[t]
         if state != DISARMED:
             state += 1
         if matches(matcher_b) and 1 <= state <= limit and state != DISARMED:
             state = DISARMED
-            if not (eco and (context.spare >> t) & 1):
+            if not fired_before:
                 fired.append(t)
-            if eco:
+            if form is not None:
                 context.spare |= 1 << t
-        if matches(matcher_a):
+        if matches(matcher_a) and not (form == "stop_rearming" and (context.spare >> t) & 1):
             state = 0
         context.trackers[t] = state
 
@@ -265,13 +289,18 @@ def issue_cycles(runs):
 
 
 class Cluster:
-    """Transaction-level model of dpi_cluster, or with `eco` of its ECO revision."""
+    """Transaction-level model of dpi_cluster, or with `eco` of its ECO revision.
+
+    `eco` is True or "gate_reports" for the ECO revision as built, and "stop_rearming" for the
+    form of the same rule in which a fired rule's tracker is held disarmed (see step).
+    """
 
     def __init__(self, matchers=32, eco=False):
         if not 24 <= matchers <= 48:
             raise ValueError("MATCHERS is accepted from 24 to 48")
         self.matchers = matchers
         self.eco = eco
+        self.eco_form = eco_form(eco)
         self.engines = [EngineConfig(matchers) for _ in range(ENGINES)]
         self.beats = 0
         self.core_in_reset = False
@@ -440,7 +469,7 @@ class Cluster:
         hits = []
         for lane in range(byte_count):
             offset = context.counter
-            for rule in step(context, config.class_vector(data[lane]), config, self.eco):
+            for rule in step(context, config.class_vector(data[lane]), config, self.eco_form):
                 hits.append(Hit(flow, rule, offset, beat_index, lane))
         if eop:
             del self.open_packets[flow]
