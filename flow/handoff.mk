@@ -1,11 +1,11 @@
-# Hand-off views of each level for chip integration, under build/handoff/LEVEL:
-# GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, the
-# SPEF and the SDC of each mode. The engine's LEF and Liberty are the views that
-# the cluster's own flow is built on. The cluster's LEF keeps the exact shapes as
-# obstructions, so that the M7 bands stay open for the chip's buses. The kit's
-# extraction rules hold one process corner, so one SPEF serves every corner.
+# The engine's LEF and Liberty are the views that the cluster's own flow is
+# built on. The cluster's LEF keeps the exact shapes as obstructions, so that
+# the M7 bands stay open for the chip's buses. The kit's extraction rules hold
+# one process corner, so the slow and fast SPEF have the same content, and both
+# go out under their corner's name.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_SPEF_CORNERS := slow fast
 CLUSTER_HANDOFF_VIEWS := $(CLUSTER_BUILD)/cluster_views
 
 $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.sdc: $(CLUSTER_SDC)
@@ -27,15 +27,20 @@ $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_RESULTS)/6_final.odb $(CLUST
 # $(1) level, $(2) results folder, $(3) folder of its LEF and Liberty, $(4) the
 # design that the views and constraints are named after
 define handoff_files
+$(HANDOFF)/$(1)/$(1).odb: $(2)/6_final.odb
+$(HANDOFF)/$(1)/$(1).def: $(2)/6_final.def
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 $(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
-$(HANDOFF)/$(1)/$(1).spef: $(2)/6_final.slow.spef
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef: $(2)/6_final.$(corner).spef
+)
 $(HANDOFF)/$(1)/$(1).lef: $(3)/$(4).lef
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(3)/$(4)_$(corner).lib
 )
 $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(PROJECT)/constraints/$(4).$(mode).sdc
 )
-HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
+HANDOFF_LEVELS += $(1)
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds .v $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
 endef
 
 $(eval $(call handoff_files,dpi_engine,$(ENGINE_RESULTS),$(CLUSTER_VIEWS),dpi_engine))
@@ -46,11 +51,25 @@ $(HANDOFF)/%:
 	cp $< $@
 
 # the cluster's LEF leaves its M7 bands open, or the hand-off stops
-$(HANDOFF)/dpi_cluster/lef_bands.txt: $(HANDOFF)/dpi_cluster/dpi_cluster.lef $(PROJECT)/scripts/lef_bands.py $(CLUSTER_PLAN)/floorplan.tcl
+define lef_bands
 	$(PYTHON) $(PROJECT)/scripts/lef_bands.py $< --plan $(CLUSTER_PLAN)/floorplan.tcl > $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
+endef
+
+$(HANDOFF)/dpi_cluster/lef_bands.txt: $(HANDOFF)/dpi_cluster/dpi_cluster.lef $(PROJECT)/scripts/lef_bands.py $(CLUSTER_PLAN)/floorplan.tcl
+	$(lef_bands)
+
+HANDOFF_FILES += $(HANDOFF)/dpi_cluster/lef_bands.txt
+
+# The manifest ties each level's files to the sign-off report that judged its
+# def, gds and constraints, and is written only when every level's report
+# passed a whole run on exactly those files. Files that are no longer part of
+# the set are removed first. HANDOFF_SIGNOFF points it at other reports.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(HANDOFF)/dpi_cluster/lef_bands.txt
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+handoff: $(HANDOFF_FILES)
+	rm -f $(HANDOFF)/MANIFEST.json $(HANDOFF)/MANIFEST.sha256 \
+	  $(filter-out $(HANDOFF_FILES),$(wildcard $(addsuffix /*,$(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)))))
+	$(PYTHON) $(PROJECT)/scripts/handoff_manifest.py --root $(PROJECT) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+	  --out $(HANDOFF)/MANIFEST.json --sums $(HANDOFF)/MANIFEST.sha256 $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
