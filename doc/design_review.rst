@@ -6,6 +6,8 @@ with a failing case, and the plan was fixed before the specification was written
 would have lost data, broken a stated figure or a target. Minor ones would have failed in a corner case or left no margin.
 A second review of the plan, made after the RTL was written, gave DR18 to DR21. The design already had the fixes for three of
 them, and the fourth changed how the core reset is taken.
+A review of the functional ECO as built, against the statement of work, gave DR22 to DR24. It found the ECO's RTL right in
+every case worked through, and three faults in its layout script, configuration and documents.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,30 @@ them, and the fourth changed how the core reset is taken.
        hits across closes and moves.
      - the ``swaps`` run, with a flow closed while its hits wait behind a low ``hit_ready``, its slot taken by a miss, and its
        handle reused by a miss steered to another engine
+   * - DR22
+     - Repair resizes a tracker-loop cell in place (30 cells in the ECO). Its place and orientation don't change, so the ECO
+       script's net signature, which leaves out the master, keeps its nets' old wires and access vias, which may miss the new
+       master's pins or touch other shapes. No check run on the ECO layout judged routing, DRC or LVS.
+     - serious
+     - The signature holds the master. The script lists every net that it sends to the router and stops if a pin of a resized
+       cell keeps a wire. On the rebuilt layout the incremental global route had already removed the wires of all 94 nets of
+       the resized cells.
+     - the script's stop, seen to fire on the base layout with one cell resized by hand (R27), and the routing, DRC and LVS
+       checks of the ECO engine's whole sign-off run (R28)
+   * - DR23
+     - A repair that resizes thousands of frozen cells, as the ECO's first trial did (14,534), passes the configuration's
+       goals, which bound only cells added (250) and moved (50).
+     - minor
+     - The goals bound cells added (240), moved (20) and resized (40), so that together they stay within the 300 cells per
+       engine of the specification.
+     - the goals check of the ECO engine, with its output in the ECO's run record (R27, R28)
+   * - DR24
+     - The specification says that the ECO's flops fit into one chain, while they take the chain places of the removed
+       ``active_spare`` flops. The resized count is 36, 30 and 5 in three places.
+     - minor
+     - One account, counted by the sign-off's frozen check from the final database: 214 cells added, 32 removed, 30 resized,
+       7 moved. The specification, the ECO's run record and the configuration's comment give it.
+     - the frozen and goals checks of the ECO engine (R27, R28)
 
 One finding was not taken. It read that the platform ships a simulation model of ``fakeram7_64x256``. Its LEF and Liberty are
 complete, but its Verilog is an empty stub, so the project writes the model, and the plan says so.

@@ -462,7 +462,8 @@ R5), and the floorplan script derives the side from that area:
      - 26,244, a side of 162.00 um
 
 The die adds a margin of 1.08 um on each side, for a side of 164.16 um. Placement measures 43.9% utilization before the clock
-tree and routing growth, and the routed engine 44.9%, because routing grew the cells by less than the 15% allowed above.
+tree and routing growth, and the routed engine 45.4% (check C2), because routing grew the cells by less than the 15% allowed
+above.
 
 The outlines are frozen with the RTL. The engine is 164.16 by 164.16 um (26,948.5 um2) and the cluster 691.632 by 345.870 um
 (239,214.8 um2), and both join the specification's limits as goals.
@@ -549,8 +550,8 @@ setup.
 Test
 ----
 
-Every chain holds flops of one clock domain and at most 1,000 of them. Engine chains are stitched to at most 984 flops, so the
-ECO's 16 flops fit into one chain without passing the limit. The Interface, section Scan, gives the 46 chains and their ports.
+Every chain holds flops of one clock domain and at most 1,000 of them. Engine chains are stitched to at most 984 flops. The ECO's
+16 fired flops take the chain places of the 16 flops that it removes, so no chain grows. The Interface, section Scan, gives the 46 chains and their ports.
 ASAP7 scan flops invert and have no reset, so the chains are stitched by location after a first global placement and checked by
 the project's own shift simulation. A chain of 984 flops shifts in 9.84 us at 100 MHz.
 
@@ -560,7 +561,7 @@ ECO revision
 The functional ECO makes each rule report once per flow (Interface, section ECO revision). The base layout left room beside
 the trackers and clock leaves sized for 16 more sinks, and the spare context bits already run through the context macros, the
 ``ctx_`` ports and the spill store, so the swap protocol carries the fired bits without change. The SRAMs, pins, clock tree and
-grid stay frozen, and at most 300 cells are added or moved per engine.
+grid stay frozen, and at most 300 cells are added, moved or resized per engine.
 
 Each tracker has a fired flop in ``rule_tracker``. At a flow change it takes the restored spare bit from the half 1 staging flops,
 through a mux like the one in front of the tracker state. The fired bits of a lane group are read from its registered reports
@@ -594,6 +595,10 @@ The base design's ``active_spare`` register held the running flow's spare bits f
    * - removed: ``active_spare`` and its hold muxes
      - 32
      -
+
+The sign-off's frozen check counts the changes in the final database against the base one. Repair added 18 buffers to the 196
+cells above, so 214 cells are added and 32 removed. Repair resized 30 cells in place, and the legalizer shifted seven cells by
+0.16 to 0.81 um, five of them resized and two beside them (``_53859_``, ``hold8060``). The wiring of 563 nets changed.
 
 The ECO is a script on the routed base database (``flow/dpi_engine/eco_rule_once.tcl``). It adds the cells and wires them by
 the registers' names, places them among the tracker's report flops and legalizes them with every other cell locked, repairs only

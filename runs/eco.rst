@@ -30,7 +30,7 @@ now repairs only failing paths, a few cells at a time, and moves no cell (``tool
    * - ECO cells placed, global route estimates
      - -14.8
      - +13.1
-   * - after repair (18 buffers, 36 cells resized)
+   * - after repair (18 buffers, 36 resizes of 30 base cells)
      - +11.7
      - +13.1
    * - routed and extracted
@@ -40,6 +40,33 @@ now repairs only failing paths, a few cells at a time, and moves no cell (``tool
 The worst path after the change runs from ``u_context_store.e3_change`` through the tracker loop
 to ``u_rule_tracker.e4_fire[53]``, with the lane 3 report gate (``AND3x1``, 37.5 ps) last. The
 router wired the 563 changed nets with no violation left (75 at its first pass).
+
+Resized cells' wires (R27)
+--------------------------
+
+The script chose the nets to route again by a signature of each pin's cell, place and orientation,
+which leaves out the cell's master. A cell that repair resizes in place keeps that signature, so
+its old wires and access vias could stay while its pins change shape. The signature now holds the
+master, the log names every net that goes to the router without wires, and the script stops if a
+pin of a resized cell still has a wire. On the base layout with ``_81044_`` resized in place by
+hand, that stop fires::
+
+  Error: bad.tcl, 30 eco: 3 pins of resized cells keep their old wires: _81044_/A _81044_/B _81044_/Y
+
+Run again on the same base (R27, commit aa5e34a), the script found that the incremental global
+route had already removed the wires of every net whose pins it saw change, the 94 nets of the 30
+resized cells among them (GRT-1278), so its own pass removed none. The router then wired 495
+nets, 169 of them continuing from pieces of their removed wires (DRT-9862), with no violation
+left::
+
+  eco: 30 cells resized in place
+  eco: 0 more nets lose their wires here
+  eco: 495 nets to route again
+  eco: every net of the 30 resized cells is routed again
+  [INFO DRT-0199]   Number of violations = 0.
+
+The rebuilt layout has the same cells, masters and places as R19. The whole sign-off run (R28)
+judges its routing, DRC and LVS.
 
 Engine sign-off, partial (R20)
 ------------------------------
@@ -56,6 +83,18 @@ then ``--only frozen,goals``::
 The first frozen run failed on the clock tree (the 16 removed ``active_spare`` flops and the 16
 added fired flops) and on placement (the 32 removed cells and seven cells that the legalizer
 shifted by up to 0.81 um around five resized ones). These are now listed under ``except``.
+The goals lines of R20 were not kept. The goals now bound resized cells as well, with added,
+moved and resized within the 300 of the specification, and ``--only frozen,goals`` on the rebuilt
+layout (R27) gives::
+
+  pass cells_added: 214 (at most 240)
+  pass cells_moved: 7 (at most 20)
+  pass cells_resized: 30 (at most 40)
+  figures: cells_added=214 cells_removed=32 cells_resized=30 cells_moved=7 nets_rerouted=563
+
+The seven moved cells are five of the resized ones and two beside them (``_53859_``,
+``hold8060``), each shifted by 0.16 to 0.81 um along one axis. ``nets_rerouted`` counts the nets
+whose wiring differs from the base layout's.
 
 .. list-table:: Engine, base (R17) against ECO (R20)
    :header-rows: 1
