@@ -47,7 +47,10 @@ Each folder holds the files below, where ``LEVEL`` is the folder's name.
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - parasitics of each extraction corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of each mode, as sign-off judged them
+     - constraints of each mode, as sign-off judged them, which source the sign-off command's SDC helpers
+   * - ``LEVEL.func.resolved.sdc``, ``LEVEL.shift.resolved.sdc``
+     - the same constraints written out by the router's timer on the routed netlist, with every helper and variable resolved,
+       for tools without those helpers
    * - ``lef_bands.txt`` (cluster folders only)
      - the check that no M7 shape of the cluster's LEF enters a band
 

@@ -123,7 +123,7 @@ $(ECO_CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_HANDOFF_VIEWS)/dpi_clust
 	cp $< $@
 
 $(eval $(call handoff_files,dpi_engine_eco,$(ECO_ENGINE_RESULTS),$(ECO_CLUSTER_VIEWS),dpi_engine))
-$(eval $(call handoff_files,dpi_cluster_eco,$(ECO_CLUSTER_RESULTS),$(ECO_CLUSTER_HANDOFF_VIEWS),dpi_cluster))
+$(eval $(call handoff_files,dpi_cluster_eco,$(ECO_CLUSTER_RESULTS),$(ECO_CLUSTER_HANDOFF_VIEWS),dpi_cluster,$(ECO_CLUSTER_VIEWS)))
 
 $(HANDOFF)/dpi_cluster_eco/lef_bands.txt: $(HANDOFF)/dpi_cluster_eco/dpi_cluster_eco.lef $(PROJECT)/scripts/lef_bands.py $(CLUSTER_PLAN)/floorplan.tcl
 	$(lef_bands)

@@ -25,7 +25,8 @@ $(CLUSTER_HANDOFF_VIEWS)/dpi_cluster.lef: $(CLUSTER_RESULTS)/6_final.odb $(CLUST
 	  ENGINE_DB=$(CLUSTER_RESULTS)/6_final.odb VIEW_NAME=dpi_cluster VIEW_LEF_EXACT=1 VIEW_LEF=$@
 
 # $(1) level, $(2) results folder, $(3) folder of its LEF and Liberty, $(4) the
-# design that the views and constraints are named after
+# design that the views and constraints are named after, $(5) folder of the
+# engine's views that a cluster links to
 define handoff_files
 $(HANDOFF)/$(1)/$(1).odb: $(2)/6_final.odb
 $(HANDOFF)/$(1)/$(1).def: $(2)/6_final.def
@@ -37,14 +38,20 @@ $(HANDOFF)/$(1)/$(1).lef: $(3)/$(4).lef
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(3)/$(4)_$(corner).lib
 )
 $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(PROJECT)/constraints/$(4).$(mode).sdc
+$(HANDOFF)/$(1)/$(1).$(mode).resolved.sdc: $(2)/6_final.v $(PROJECT)/constraints/$(4).$(mode).sdc $(PROJECT)/flow/common/resolved_sdc.tcl \
+  $(if $(5),$(5)/dpi_engine_slow.lib)
+	mkdir -p $$(@D) $(BUILD)/handoff_logs
+	env SDC_LIBS="$(CLUSTER_CORNER_LIBS_slow) $(CHECK_SRAM_LIBS) $$(filter %.lib,$$^)" SDC_NETLIST=$(2)/6_final.v SDC_TOP=$(4) \
+	  SDC_IN=$(PROJECT)/constraints/$(4).$(mode).sdc SDC_OUT=$$@ \
+	  $(ROUTER) -no_splash -exit $(PROJECT)/flow/common/resolved_sdc.tcl > $(BUILD)/handoff_logs/$(1).$(mode).log 2>&1 || (tail -20 $(BUILD)/handoff_logs/$(1).$(mode).log; exit 1)
 )
 HANDOFF_LEVELS += $(1)
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .gds .v $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) .lef \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .func.sdc .shift.sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .func.sdc .shift.sdc .func.resolved.sdc .shift.resolved.sdc)
 endef
 
 $(eval $(call handoff_files,dpi_engine,$(ENGINE_RESULTS),$(CLUSTER_VIEWS),dpi_engine))
-$(eval $(call handoff_files,dpi_cluster,$(CLUSTER_RESULTS),$(CLUSTER_HANDOFF_VIEWS),dpi_cluster))
+$(eval $(call handoff_files,dpi_cluster,$(CLUSTER_RESULTS),$(CLUSTER_HANDOFF_VIEWS),dpi_cluster,$(CLUSTER_VIEWS)))
 
 $(HANDOFF)/%:
 	mkdir -p $(@D)
