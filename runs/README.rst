@@ -306,3 +306,36 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - as R13
      - `functional ECO <eco.rst>`_
+   * - R27
+     - engine ECO
+     - aa5e34a
+     - ECO script run again with the master in its net signature, routed and extracted
+     - +16.4 (router's timer)
+     - 0
+     - +10.3 ps (router's timer)
+     - none
+     - 0 from the router
+     - as R19: same cells and places, 495 nets routed again
+     - `functional ECO <eco.rst>`_
+   * - R28
+     - engine ECO
+     - aa5e34a (layout R27)
+     - whole sign-off run with --record, SIGNOFF PASS (29 checks)
+     - +28.3
+     - 0
+     - +9.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 214 added, 7 moved, 30 resized, 32 removed
+     - `functional ECO <eco.rst>`_
+   * - R29
+     - engine, engine ECO
+     - d9d61b6
+     - rebuilt from empty in a new checkout, to GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEFs identical to those of R17 and R28
+     - `functional ECO <eco.rst>`_

@@ -139,6 +139,69 @@ base revision's own: numbers 1, 20 and 21 in ``slot_lru``'s pin comparison and 9
 node's ``armed`` held at 1 (``runs/engine_bench.rst``, Survivors). No mutant in the ECO's own
 logic survived.
 
+Engine sign-off, whole (R28)
+----------------------------
+
+``signoff run signoff/dpi_engine_eco.toml -j 8 --record`` on the rebuilt layout (R27), at commit
+aa5e34a, ended in SIGNOFF PASS in 37.9 minutes, with a peak of 23.9 GiB summed over its
+processes' resident memory::
+
+  PASS  frozen       7 of 7 items passed, 342 s
+  PASS  slack        36 of 36 items passed, 390 s
+  PASS  lvs          7 of 7 items passed, 540 s
+  PASS  routing      6 of 6 items passed, 1776 s
+  PASS  ir           2 of 2 items passed, 1929 s
+  PASS  drc          3 of 3 items passed, 2097 s
+  PASS  mutants      2 of 2 items passed, 2256 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS dpi_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Routing, DRC (58 of the 289 windows, no marker outside the rules that stock blocks break) and LVS
+are clean on the ECO layout, which covers DR22. The goals give 214 cells added, 7 moved and 30
+resized against 240, 20 and 40. Its figures went to ``runs/signoff.csv``.
+
+.. list-table:: Engine, base (R17) against ECO (R28)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup slack, SS
+     - +32.1 ps
+     - +28.3 ps
+   * - hold slack, FF
+     - +9.9 ps
+     - +9.4 ps
+   * - IR drop, VDD and VSS
+     - 0.49%, 0.51%
+     - 0.49%, 0.51%
+   * - power on the workload, TT
+     - 36.21 mW
+     - 36.21 mW
+   * - wire length
+     - 489,966 um
+     - 495,106 um
+   * - synthesized cells
+     - 45,055
+     - 45,074
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.8%, 99.3%
+     - 99.8%, 99.3%
+
+Rebuilt from a new checkout (R29)
+---------------------------------
+
+The ECO's frozen table names generated cells of the base layout (``_63579_`` to ``_63594_``,
+``_53859_``, ``hold8012`` and others), which hold only if a rebuild gives the same names. The
+engine was rebuilt from empty in a new checkout of commit d9d61b6 (``make engine-route``, then
+``make eco-engine-route``, 8 threads). The base DEF came out byte for byte the same as the one
+that R17 judged (sha256 691a813a5fff...), and the ECO DEF the same as R28's (ebe681454e47...).
+The base layout took 6.0 minutes from empty and the ECO 1.1 minutes, each under 1.8 GiB. The GDS
+files differ only in their date fields.
+
 Cluster revision (R21)
 ----------------------
 

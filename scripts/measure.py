@@ -1,8 +1,8 @@
 """Run a command and write its wall time and the peak memory of its process tree.
 
-The peak is the largest sum of resident memory over the command and every
-process below it, sampled every two seconds, so a short spike between two
-samples can be missed.
+The peak is the largest sum of proportional resident memory (PSS, so that
+shared pages count once) over the command and every process below it,
+sampled every two seconds, so a short spike between two samples can be missed.
 """
 
 import argparse
@@ -29,9 +29,9 @@ def children_table():
 
 def resident_kib(pid):
     try:
-        with open(f"/proc/{pid}/status") as handle:
+        with open(f"/proc/{pid}/smaps_rollup") as handle:
             for line in handle:
-                if line.startswith("VmRSS:"):
+                if line.startswith("Pss:"):
                     return int(line.split()[1])
     except OSError:
         pass
