@@ -289,7 +289,9 @@ signoff-layouts: engine-route cluster-route $(call CLUSTER_SPEF,slow) $(call CLU
 
 signoff:
 	@rm -f $(SIGNOFF_VERDICTS)
-	@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-layouts || { echo "signoff: a layout could not be built"; exit 1; }
+	@mkdir -p $(BUILD)/signoff
+	@$(PYTHON) $(PROJECT)/scripts/measure.py --name layouts --out $(BUILD)/signoff/layouts.usage.json -- \
+	  $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-layouts || { echo "signoff: a layout could not be built"; exit 1; }
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(SIGNOFF_VERDICTS)
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final
 	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final CHECK_REVISION=eco
@@ -300,6 +302,6 @@ signoff:
 	done; \
 	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final > /dev/null || { echo "signoff: the project's checks fail"; failed=1; }; \
 	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final CHECK_REVISION=eco > /dev/null || { echo "signoff: the project's checks of the ECO revision fail"; failed=1; }; \
-	$(PYTHON) $(PROJECT)/scripts/signoff_usage.py $(BUILD)/signoff $(SIGNOFF_LEVELS); \
+	$(PYTHON) $(PROJECT)/scripts/signoff_usage.py $(BUILD)/signoff layouts $(SIGNOFF_LEVELS); \
 	[ $$failed -eq 0 ] && echo "signoff: every level signed off and every check passed"; \
 	[ $$failed -eq 0 ]
