@@ -339,3 +339,25 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - DEFs identical to those of R17 and R28
      - `functional ECO <eco.rst>`_
+   * - R32
+     - engine ECO (trial)
+     - a8c3a7e with the patches of eco/
+     - detailed placement of the ECO RTL from synthesis, 4 threads
+     - -40.7
+     - -900.3
+     - not run
+     - not run
+     - not run
+     - 164.16 um square, 44.0% utilization, 45,080 synthesized cells
+     - `tracker loop <tracker_loop.rst>`_
+   * - R33
+     - engine ECO (trial)
+     - a8c3a7e with the patches of eco/ and the fired bit inside the state update
+     - detailed placement from synthesis, 4 threads
+     - -48.5
+     - -1,529.2
+     - not run
+     - not run
+     - not run
+     - 164.16 um square, 44.0% utilization, 45,105 synthesized cells
+     - `tracker loop <tracker_loop.rst>`_
