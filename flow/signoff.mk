@@ -251,9 +251,14 @@ checks-summary:
 # peak memory go to LEVEL.usage.json beside its log.
 SIGNOFF_LEVELS := dpi_engine dpi_cluster
 SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
+# An engine run peaked at 24 GiB and a cluster run passed 20 GiB in its first
+# 20 minutes, against 47 GiB in the machine: the engines go side by side on 7
+# cores each, and the clusters one at a time on 14.
 SIGNOFF_CORES := 7
+SIGNOFF_CLUSTER_CORES := 14
 
-# $(1) level, $(2) cores; a run passes only with SIGNOFF PASS, since OPEN leaves items pending
+# $(1) level, $(2) cores, $(3) a lock that runs of the same size take in turn;
+# a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
 	rm -f $@ && mkdir -p $(BUILD)/signoff
 	cd $(PROJECT) && if $(PYTHON) scripts/signoff_reuse.py check $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1).inputs.json \
@@ -261,7 +266,7 @@ define signoff_level
 	  cat $(BUILD)/signoff/$(1).reuse.log; \
 	else \
 	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json && \
-	  $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
+	  $(if $(3),flock $(BUILD)/signoff/$(3).lock) $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
 	    signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
 	fi; \
 	grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -1 > $@.partial
@@ -277,11 +282,11 @@ $(BUILD)/signoff/dpi_engine/verdict.txt: $(addprefix $(ENGINE_RESULTS)/6_final.,
 # the cluster's power and levels checks read the engine's passed report
 $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final.,gds def) $(CLUSTER_ENGINE_VIEWS) \
   $(PROJECT)/signoff/dpi_cluster.toml | $(BUILD)/signoff/dpi_engine/verdict.txt
-	$(call signoff_level,dpi_cluster,$(SIGNOFF_CORES))
+	$(call signoff_level,dpi_cluster,$(SIGNOFF_CLUSTER_CORES),cluster)
 
 # Layouts first, one step at a time at the flow's fixed thread count. The
-# sign-off runs then go two at a time: both engines, then both clusters, each
-# cluster once its own engine has passed.
+# sign-off runs then go two at a time: both engines, then the clusters in turn,
+# each once its own engine has passed.
 SIGNOFF_AT_ONCE := 2
 
 .PHONY: signoff signoff-layouts
