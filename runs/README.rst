@@ -339,6 +339,17 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - DEFs identical to those of R17 and R28
      - `functional ECO <eco.rst>`_
+   * - R30
+     - engine
+     - 871ddf9 (layout R11)
+     - whole sign-off run with --record under the outline goal, SIGNOFF PASS (28 checks)
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 judged, LVS clean
+     - 26,949 um2 die (goal at most 26,949)
+     - `engine layout <engine_route.rst>`_
    * - R32
      - engine ECO (trial)
      - a8c3a7e with the patches of eco/

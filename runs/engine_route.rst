@@ -185,3 +185,22 @@ source's slot compared with the slot under test, and the victim's top bit in the
 94, the ring node's ``armed`` held at 1. Section *Survivors* of ``runs/engine_bench.rst`` gives
 the reasoning for each; none of it is a proof, and the sign-off command proved none of them
 equivalent.
+
+Sign-off with the outline goal (R30)
+------------------------------------
+
+The specification's limits gained the frozen outline as a goal on the die area, and the cluster's
+constraints changed in form, so the engine was signed off again on the same layout (R11, DEF
+sha256 691a813a5fff... as in R17). ``make`` ran ``signoff run signoff/dpi_engine.toml -j 7
+--record`` at commit 871ddf9, beside the first start of the ECO cluster's run, and it ended in
+SIGNOFF PASS in 43.2 minutes with a peak of 18.2 GiB (proportional resident memory over its
+processes)::
+
+  PASS  goals        2 of 2 items passed, 0 s
+          pass die_area_um2: 26949 (at most 26949)
+          pass bench_engine_duty_pct: 100 (at least 88.8)
+  SIGNOFF PASS dpi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal R17's: setup +32.1 ps at SS, hold +9.9 ps at FF, IR drop 0.49% and 0.51%,
+36.21 mW. The record check counts as a pass in R17 and as not applicable here, since R30 wrote
+the figures (``--record``) rather than comparing them.
