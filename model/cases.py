@@ -431,6 +431,30 @@ def latency(eco=False):
         case.beat(flow, place(16, {12: a, 13: b}), False, False, gap=TIMED_GAP, timed=True)
         case.beat(flow, place(9 + engine, {7: a, 8: b}), False, True, gap=TIMED_GAP, timed=True)
     case.drain()
+
+    # The ECO revision reports rule 0 once per flow, so above it sees only the first lane group
+    # of a beat and the first beat of a packet. New flows give the same hits through rules 0 to 3,
+    # each on a pair of bytes of its own.
+    if case.eco_only():
+        pairs = [(a, b)] + [(0x43 + 2 * k, 0x44 + 2 * k) for k in range(3)]
+        case.configure(classes={value: 1 << (2 * k + side) for k, pair in enumerate(pairs)
+                                for side, value in enumerate(pair)},
+                       matchers={k: [k] for k in range(8)},
+                       trackers={k: (100, 2 * k, 2 * k + 1) for k in range(4)})
+
+        def marks(*starts):
+            return {start + side: pairs[k][side] for k, start in enumerate(starts) for side in (0, 1)}
+
+        for engine in range(4):
+            case.packet(resident(engine, 41), place(16, marks(0, 5, 10, 14)), gap=TIMED_GAP, timed=True)
+        for engine in range(4):
+            flow = resident(engine, 51)
+            case.beat(flow, place(16, marks(3)), True, False, gap=TIMED_GAP, timed=True)
+            case.beat(flow, place(16, {12: pairs[1][0], 13: pairs[1][1]}), False, False, gap=TIMED_GAP,
+                      timed=True)
+            case.beat(flow, place(9 + engine, {7: pairs[2][0], 8: pairs[2][1]}), False, True,
+                      gap=TIMED_GAP, timed=True)
+        case.drain()
     case.end()
     return case
 
@@ -708,9 +732,21 @@ def swaps(eco=False):
         spilled.extend(flow for flow in flows if case.model.resident_engine(flow) is None)
         return case.model.runner_up
 
+    # In the ECO revision a flow that has fired the rules of `timed` gives no hit on it, so its
+    # check then takes a z and a mark whose rule the flow has not fired yet.
+    def reporting(flow):
+        config = case.eco.engines[case.eco.resident_engine(flow)]
+        for data in [timed] + [place(16, {2: z, 3: mark}) for mark in marks]:
+            context = case.eco.contexts[flow].copy()
+            form = case.eco.eco_form
+            if any(dm.step(context, config.class_vector(value), config, form) for value in data):
+                return data
+        raise dm.ModelError(f"flow {flow} has fired every rule that a timed check can use")
+
     def timed_check(flow):
         case.drain()
-        assert case.packet(flow, timed, gap=TIMED_GAP, timed=True)
+        data = reporting(flow) if case.eco_only() else timed
+        assert case.packet(flow, data, gap=TIMED_GAP, timed=True)
 
     # every slot used once, in slot order
     for slot in range(64):
@@ -846,12 +882,20 @@ def swaps(eco=False):
     # for a credit of engine 0 while the miss behind it asks engine 0 (ties go to the lowest
     # number) for a victim. The size of the beat ahead of it sweeps the wait.
     streaming = [[resident_in(engine, slot) for slot in range(44, 48)] for engine in range(4)]
+
+    # The ECO revision reports a rule once per connection, so there each of those beats closes,
+    # and its second byte, in the classes of z and of every mark, fires rules 3 to 14 at once.
+    burst = [z] * 4
+    if case.eco_only():
+        crowd = 0x77
+        case.configure(classes={crowd: (1 << 4) | (0xFF << 5)})
+        burst = [z, crowd, IDLE, IDLE]
     for trial in range(4):
         victim = resident_in(0, case.model.victim(0))
         assert victim in armed[0], f"flow {victim} is not one that left an a b"
         for beat in range(16):
             for engine in (1, 2, 3):
-                case.beat(streaming[engine][beat % 4], [z] * 4, True, True, close=case.eco_only())
+                case.beat(streaming[engine][beat % 4], burst, True, True, close=case.eco_only())
         for beat in range(6):
             case.beat(streaming[0][beat % 4], place(16, {3: c}), True, True)
         case.beat(streaming[0][2], place(4 + 4 * trial, {1: c}), True, True)
@@ -866,6 +910,39 @@ def swaps(eco=False):
         timed_check(incoming)
         armed[0].append(incoming)
         case.drain()
+
+    # A flow change in engine 1 saves slot 60 while a miss asks the engine for a victim, one cycle
+    # later in each round. Slot 44 is the only empty one, so it is the victim. A fault in bit 4 of
+    # the save's slot would pin slot 44 in its place for a cycle, and the engine would name the
+    # least recently used slot instead. Every flow of the engine starts a new connection first, so
+    # that the timed check of the least recently used flow still has rules left to report.
+    if case.eco_only():
+        for slot in range(64):
+            case.packet(resident_in(1, slot), filler(1), close=True)
+            case.packet(resident_in(1, slot), filler(1))
+        case.drain()
+        saved = resident_in(1, 60)
+        following = resident_in(1, 30)
+        for gap in range(10):
+            case.packet(resident_in(1, 44), filler(1), close=True)
+            case.packet(saved, quiet)
+            case.hit_ready(READY_RANDOM, 0)
+            for other in (0, 2, 3):
+                load_hits(resident_in(other, 40))
+                for slot in (41, 42):
+                    case.packet(resident_in(other, slot), quiet)
+            case.wait(20)
+            case.packet(following, filler(4))
+            flows = case.model.engine_flows(1)
+            case.announce_miss(1, held=[saved])
+            incoming = spilled.pop(0)
+            case.packet(incoming, place(16, {5: c}), gap=gap)
+            assert case.model.location[incoming] == (1, 44)
+            spilled.extend(flow for flow in flows if case.model.resident_engine(flow) is None)
+            case.wait(SWAP_GAP)
+            case.hit_ready(READY_ALWAYS)
+            timed_check(case.model.runner_up)
+            case.drain()
 
     # The same in every engine, four rounds each: a flow's last hit is held behind three hits of
     # two other flows while hit_ready is low, its slot is then taken by a miss, and its new
@@ -1314,19 +1391,23 @@ def matchers(eco=False):
                         cut = align + 2 + split
                         yield [data[:cut], data[cut:]]
 
+    # The ECO revision reports a rule once per connection, so there every unit and every distance
+    # below closes its flow, and each near miss meets rules that have not fired yet.
+    closing = case.eco_only()
+
     def send_everywhere(packets_of):
         """Sends each engine its own copy of the packets, one packet per engine in turn."""
         streams = [list(packets_of(engine)) for engine in range(4)]
         for index in range(max(len(stream) for stream in streams)):
             for engine, stream in enumerate(streams):
                 if index < len(stream):
-                    flow, data = stream[index]
-                    case.packet(flow, data)
+                    flow, data, close = stream[index]
+                    case.packet(flow, data, close=close)
 
     def sweep(engine):
         for packets in units():
-            for data in packets:
-                yield resident(engine, 11), data
+            for index, data in enumerate(packets):
+                yield resident(engine, 11), data, closing and index == len(packets) - 1
 
     # matchers 0 to 15, then 16 to 22 through trackers 0 to 6
     send_everywhere(sweep)
@@ -1340,12 +1421,17 @@ def matchers(eco=False):
     case.configure(matchers={22: [28]}, trackers={t: (limits[t], 23, 22) for t in range(16)})
     distances = sorted({limit + step for limit in limits for step in (0, 1)})
 
-    def spaced(engine):
+    def spaced(engine, close):
         for distance in distances:
-            yield resident(engine, 12), [mark] + filler(distance - 1) + [pattern[7]] + filler(1)
+            yield resident(engine, 12), [mark] + filler(distance - 1) + [pattern[7]] + filler(1), close
 
-    send_everywhere(spaced)
+    send_everywhere(lambda engine: spaced(engine, closing))
     case.drain(timeout=20000)
+
+    # the same distances in one connection, where each rule reports only at the first
+    if closing:
+        send_everywhere(lambda engine: spaced(engine, False))
+        case.drain(timeout=20000)
     case.end()
     return case
 

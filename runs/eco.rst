@@ -233,6 +233,108 @@ with the engines timed by the ECO engine's views::
 These are the base cluster's figures of R24 to the picosecond, because the worst paths lie in the
 cluster's own logic and the engines' port timing did not change.
 
+Cluster testbench and mutants
+-----------------------------
+
+The first start of the cluster's whole ECO run, on 7 cores beside the engine's run R30 and CI, was
+stopped after 18.5 minutes by the machine's memory limit, which killed the sign-off command's own
+process (12.5 GB). Used memory had reached 46.5 of 47 GiB, and the cluster run's processes alone
+20.0 GiB. The cluster runs of ``make signoff`` therefore take turns, and CI waits for them.
+
+Started again alone on 12 cores (R31, commit 1aa43cf), the run passed lock, size, structure,
+frozen, design, equivalence, RTL, testbench, coverage, gate-level simulation, placement, crossings
+and grid in its first hour, but missed the bar of the mutant check::
+
+  FAIL  mutants      1 of 2 items passed, 995 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Control logic passed with 16 of 20. A rule reports once per connection, so the runs that kept the
+base stimulus saw far fewer hits in the ECO revision (``matchers`` 128 against 5,736), and three
+survivors were mutants that the base bench catches. The ECO cases of ``matchers`` and ``latency``
+now have a stimulus of their own, and ``swaps`` has more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Survivor
+     - Why no run saw it
+     - Case that catches it
+   * - 5, ``matcher_array.sv:53``, position 3 of matcher 11 in lane 2 of engine 1 taken as
+       matched
+     - one connection per engine, so rule 11 reported at the first whole pattern and every near
+       miss after it went unseen
+     - In ``matchers`` every unit and every distance closes its flow. The unit whose first
+       pattern byte is missing and that ends in lane 2 gives an extra hit of rule 11
+   * - 6, ``rule_tracker.sv:95``, tracker 11 of engine 2 never fires in one lane
+     - rule 11 of engine 2 reported only in lanes 0 and 1
+     - In ``matchers`` every rule fires in every lane of every engine in new connections. The hit
+       of rule 11 at offset 10 (lane 2) is missing
+   * - 101, ``hit_queue.sv:98``, a group whose only hit is sent at once is also stored
+     - hits in consecutive lane groups came only from rule 0, which reports once
+     - ``latency`` has new flows with rules 0 to 3 in the four lane groups of a beat and in three
+       beats of a packet. The next group's hit leaves a cycle late
+   * - 28, ``slot_lru.sv:81``, bit 4 of the E2 save's slot inverted where it pins slot 44 of
+       engine 1
+     - no run named a victim just as slot 60, which differs from 44 in bit 4 only, was saved. It
+       survives the base bench too
+     - In ``swaps`` slot 44 is the only empty slot of engine 1, and a flow change saves slot 60
+       while a miss asks for a victim, one cycle later in each of ten rounds. The engine then names
+       the least recently used slot, whose timed hit comes 21 cycles late
+
+The mutated netlist of the check shows the slot of survivor 28, which its description leaves out.
+
+Two faults of the ECO stimulus itself came to light when the engine and slot of every beat at the
+engine ports were compared with the model's places:
+
+* In the race with the victim's beat held in the dispatch register (DR18), engines 1 to 3 are held
+  on the hit port by one-group beats of twelve hits each. In the ECO revision each gave four, so
+  all four misses went to engine 1 instead of engine 0, and the model's places of four flows were
+  wrong from then on. Those beats now carry a byte in the classes of ``z`` and of every mark, which
+  fires rules 3 to 14 at once.
+* 139 of the 562 timed checks of ``swaps`` gave no hit in the ECO revision, because their flow had
+  fired the rules of the check's bytes before. Such a check now takes a ``z`` and a mark whose rule
+  the flow has not fired, and all 572 checks carry a hit.
+
+R31 was stopped after 1 hour 42 minutes, with 349 of its 490 DRC windows run, once the cases
+below were ready. With these cases, ``signoff run signoff/dpi_cluster_eco.toml --only mutants -j 4``
+on the sources of commit ad35b2f gives::
+
+  PASS  mutants      2 of 2 items passed, 903 s
+
+The same 30 and 20 mutants were drawn. 28 of 30 are caught (bar 26) and 17 of 20 in control logic
+(bar 14). The survivors cannot be seen at the cluster's ports in a simulation without delays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reading
+   * - 11, ``clock_gate.sv:8``, entry 3 of engine 2's hit queue on the inverted clock
+     - The entry takes, half a cycle early, the value that it would take at the next edge. It is
+       never read or held as a pin in the cycle in which it is written (79 writes in the twelve
+       runs), because the queue keeps the entry being written apart from its head.
+   * - 12, ``dispatch.sv:103``, a bit of the recent-dispatch refusal stuck at 1
+     - None of the 1,245 victim checks in the twelve runs had a beat dispatched in the three cycles
+       before, because a miss holds every later beat (Specification, section Swap protocol).
+   * - 91 and 106, ``engine_ingress.sv:110`` and ``:66``, the end-of-packet flag stuck at 1
+     - The flag matters only for a close without end of packet, which the cluster never sends to an
+       engine.
+   * - 92, ``hit_queue.sv:165``, the engine's hit fields loaded while it sends no hit
+     - The cluster takes the fields only with ``hit_valid``.
+
+``--only bench,coverage -j 4`` on the same sources passes with 99.70% of lines (1,004 of 1,007) and
+99.33% of branches (447 of 450), with the same three points uncovered as in the whole run, and the
+workload's figures unchanged (``engine_duty_pct`` 100, ``max_latency_cycles`` 12). Each of the
+twelve ECO runs still fails on the base RTL, ``latency`` at its first part ("extra hit: flow 296
+rule 0 offset 6") and ``matchers`` at its last, which sends the distances again in one connection
+("extra hit: flow 268 rule 1 offset 5").
+
+Not run: gate-level simulation with the new cases, the whole sign-off run, and the engine level,
+whose own bench did not change. ``hit_burst`` was left as it is, with 128 hits in the ECO revision
+against 3,200 in the base one.
+
 Project checks on the ECO revision (C3)
 ---------------------------------------
 
