@@ -255,6 +255,7 @@ SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/v
 # 20 minutes, against 47 GiB in the machine: the engines go side by side on 7
 # cores each, and the clusters one at a time on 14.
 SIGNOFF_CORES := 7
+SIGNOFF_CASES = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tests/cases/*.hex $(PROJECT)/tests/cases/eco/*.hex)))
 SIGNOFF_CLUSTER_CORES := 14
 
 # $(1) level, $(2) cores, $(3) a lock that runs of the same size take in turn;
@@ -265,7 +266,7 @@ define signoff_level
 	  > $(BUILD)/signoff/$(1).reuse.log; then \
 	  cat $(BUILD)/signoff/$(1).reuse.log; \
 	else \
-	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json && \
+	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json $(SIGNOFF_CASES) && \
 	  $(if $(3),flock $(BUILD)/signoff/$(3).lock) $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
 	    signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
 	fi; \

@@ -1,11 +1,13 @@
 """Decide whether a level's last sign-off report still stands.
 
-    signoff_reuse.py stamp CONFIG STAMP      hashes of the configuration, before a run
-    signoff_reuse.py check REPORT STAMP      exit 0 if the report can be reused
+    signoff_reuse.py stamp CONFIG STAMP [FILE...]  hashes of the configuration and of
+                                                   files that the benches read, before a run
+    signoff_reuse.py check REPORT STAMP            exit 0 if the report can be reused
 
 A report stands only if it passed whole, every input that it lists still has
-the content it recorded, and the configuration and the files that it includes
-are those stamped when that run started.
+the content it recorded, and the configuration, the files that it includes and
+the other stamped files are those of the start of that run. The benches read
+their test cases at run time, so the report doesn't list them.
 """
 
 import hashlib
@@ -30,8 +32,8 @@ def configuration_files(config):
     return files
 
 
-def stamp(config, out):
-    hashes = {path: digest(path) for path in configuration_files(config)}
+def stamp(config, out, extra):
+    hashes = {path: digest(path) for path in configuration_files(config) + extra}
     with open(out, "w") as handle:
         json.dump(hashes, handle, indent=1, sort_keys=True)
     return 0
@@ -68,8 +70,8 @@ def check(report_path, stamp_path):
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "stamp":
-        return stamp(sys.argv[2], sys.argv[3])
+    if len(sys.argv) >= 4 and sys.argv[1] == "stamp":
+        return stamp(sys.argv[2], sys.argv[3], sys.argv[4:])
     if len(sys.argv) == 4 and sys.argv[1] == "check":
         return check(sys.argv[2], sys.argv[3])
     print(__doc__, file=sys.stderr)

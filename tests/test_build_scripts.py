@@ -124,3 +124,16 @@ def test_stale_scan_ports_fail(tmp_path):
     result = run("scan_ports.py", "--check", *SCAN_SOURCES, stale, cwd=ROOT)
     assert result.returncode == 1
     assert "the flow stitches" in result.stdout
+
+
+def test_changed_test_case_reruns(tmp_path):
+    folder = str(tmp_path)
+    prepare(folder)
+    write(os.path.join(folder, "run.hits.hex"), "00\n")
+    assert run("signoff_reuse.py", "stamp", "level.toml", "stamp.json", "run.hits.hex", cwd=folder).returncode == 0
+    passed_report(folder)
+    assert run("signoff_reuse.py", "check", "report.json", "stamp.json", cwd=folder).returncode == 0
+    write(os.path.join(folder, "run.hits.hex"), "01\n")
+    result = run("signoff_reuse.py", "check", "report.json", "stamp.json", cwd=folder)
+    assert result.returncode == 1
+    assert "run.hits.hex changed" in result.stdout
