@@ -341,7 +341,7 @@ of each run gives its paths, diagnosis and the fix that followed.
      - `functional ECO <eco.rst>`_
    * - R30
      - engine
-     - 871ddf9 (layout R11)
+     - d9d61b6 (layout R11)
      - whole sign-off run with --record under the outline goal, SIGNOFF PASS (28 checks)
      - +32.1
      - 0

@@ -241,7 +241,7 @@ stopped after 18.5 minutes by the machine's memory limit, which killed the sign-
 process (12.5 GB). Used memory had reached 46.5 of 47 GiB, and the cluster run's processes alone
 20.0 GiB. The cluster runs of ``make signoff`` therefore take turns, and CI waits for them.
 
-Started again alone on 12 cores (R31, commit 1aa43cf), the run passed lock, size, structure,
+Started again alone on 12 cores (R31, commit ad35b2f), the run passed lock, size, structure,
 frozen, design, equivalence, RTL, testbench, coverage, gate-level simulation, placement, crossings
 and grid in its first hour, but missed the bar of the mutant check::
 

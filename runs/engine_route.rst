@@ -192,7 +192,7 @@ Sign-off with the outline goal (R30)
 The specification's limits gained the frozen outline as a goal on the die area, and the cluster's
 constraints changed in form, so the engine was signed off again on the same layout (R11, DEF
 sha256 691a813a5fff... as in R17). ``make`` ran ``signoff run signoff/dpi_engine.toml -j 7
---record`` at commit 871ddf9, beside the first start of the ECO cluster's run, and it ended in
+--record`` at commit d9d61b6, beside the first start of the ECO cluster's run, and it ended in
 SIGNOFF PASS in 43.2 minutes with a peak of 18.2 GiB (proportional resident memory over its
 processes)::
 
