@@ -208,13 +208,39 @@ every register with no tree between (``clk`` 1,820 ps from the mean). Its first 
 failed on the first detailed route by counting a clock gate's enable as a port register
 (90.5 ps), and clock gates are now left out. Flat timing failed on the real misses above.
 
+Both revisions again (C4)
+-------------------------
+
+``make checks`` and ``make checks CHECK_REVISION=eco`` ran again at commit 0b26cb2, after the
+cluster's constraints took each scan port's clock from the chain lists and the cluster was rebuilt
+to the same DEF. Every check passed and every check that must fail failed, in both revisions
+(``checks on the final layouts: 0 not as expected``). The figures equal those of C2 and C3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - flat setup on ``clk``, SS
+     - +14.7 ps
+     - +15.1 ps
+   * - flat hold on ``ring_clk`` and ``clk``, FF
+     - +11.3 ps, +12.5 ps
+     - +11.3 ps, +10.3 ps (a fired flop's scan input)
+   * - worst port register from the mean, ``clk`` at SS
+     - 20.6 ps (bar 45.5 ps)
+     - 20.8 ps
+   * - engine utilization, scan flops shifted
+     - 45.4%, 6,535 of 6,535
+     - 45.4%, 6,535 of 6,535
+
 Not checked
 -----------
 
-* ``make signoff`` as one command has been tried as a dry run only; its parts (the whole sign-off
-  runs of both levels and ``make checks``) were run one by one.
-* The ECO revision has no layout and no sign-off configuration yet, so ``make signoff`` runs the
-  base levels only.
+* ``make signoff`` as one command has not been run from an empty build folder. Its parts (the
+  layouts, the whole sign-off runs of the four levels and ``make checks`` of both revisions) were
+  run through its own rules, level by level.
 * The skew bar is the sign-off command's bar for ASAP7 port registers, applied across the
   boundary. The specification asks for the balance but gives no figure of its own.
 * The cluster's figures rest on the fakeram macros' typical timing view and abstract, so the flat

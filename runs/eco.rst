@@ -65,7 +65,7 @@ left::
   eco: every net of the 30 resized cells is routed again
   [INFO DRT-0199]   Number of violations = 0.
 
-The rebuilt layout has the same cells, masters and places as R19. The whole sign-off run (R28)
+The rebuilt DEF is byte for byte that of R19 (sha256 ebe681454e47...). The whole sign-off run (R28)
 judges its routing, DRC and LVS.
 
 Engine sign-off, partial (R20)
