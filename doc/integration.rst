@@ -69,10 +69,11 @@ ended in PASS and recorded exactly the handed-off def, gds and SDC, and otherwis
 Revisions
 ---------
 
-Both levels of the base revision are signed off: the engine by the whole run R17 on the layout of run R11, and the cluster by the
-whole run R24 on the layout of run R13. The ECO revision (Interface, section ECO revision) is built at both levels and has passed
-every check run on it so far, but no whole sign-off run of either level has been made. It is not signed off, and ``make handoff``
-writes no manifest until it is.
+Both revisions are signed off at both levels by whole sign-off runs: the base engine by R30 on the
+layout of run R11, the base cluster by R24 on the layout of run R13, the ECO engine by R28 and the
+ECO cluster by R34. ``make handoff`` writes the manifest only from reports that passed on exactly
+the handed-off files, so the base cluster's folder waits for a new run of its level (its GDS was
+written again after R24, with the same layout but new date fields).
 
 The chip should be integrated with the base revision while the customer decides on the ECO. The ECO changes only the inside of the
 engines. The engine's LEF written from the ECO database equals the base one (run R21), and the cluster's layout, ports, netlist and

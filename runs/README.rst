@@ -350,6 +350,18 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged, LVS clean
      - 26,949 um2 die (goal at most 26,949)
      - `engine layout <engine_route.rst>`_
+   * - R31
+     - cluster ECO
+     - ad35b2f
+     - whole sign-off run on 12 cores, mutants 25 of 30 under the bar of 26; stopped at 1 h 42 min
+       once new cases were ready
+     - -
+     - -
+     - -
+     - -
+     - 349 of 490 windows run
+     - as R13
+     - `functional ECO <eco.rst>`_
    * - R32
      - engine ECO (trial)
      - a8c3a7e with the patches of eco/
@@ -372,3 +384,14 @@ of each run gives its paths, diagnosis and the fix that followed.
      - not run
      - 164.16 um square, 44.0% utilization, 45,105 synthesized cells
      - `tracker loop <tracker_loop.rst>`_
+   * - R34
+     - cluster ECO
+     - 0b26cb2 (layout R13)
+     - whole sign-off run with --record on 14 cores, SIGNOFF PASS (30 checks), 188 min
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - as R13, no cell changed
+     - `functional ECO <eco.rst>`_

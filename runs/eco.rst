@@ -368,10 +368,39 @@ Project checks on the ECO revision (C3)
 The four-state bench failed on the ECO RTL before its patch (2 hits where the base gives 16), as
 the rule requires, and passes with ``eco/four_state.patch``.
 
-Not run yet
------------
+Cluster sign-off, whole (R34)
+-----------------------------
 
-No whole sign-off run of either ECO level has been made. At the engine, the checks run so far
-(R20, R23, R25) leave out power, IR drop, routing, DRC, LVS, clocks, crossings, the constraint
-checks and the record. At the cluster only frozen, slack and electrical have run (R22, R26). Until a whole run of
-each level ends SIGNOFF PASS, the ECO revision is not signed off.
+``make`` ran ``signoff run signoff/dpi_cluster_eco.toml -j 14 --record`` alone, on the sources of
+commit 0b26cb2 with the new cases, and it ended in SIGNOFF PASS in 188.4 minutes, with a
+peak of 29.7 GiB over its processes and 35.1 GiB used on the machine::
+
+  PASS  frozen       4 of 4 items passed, 142 s
+  PASS  mutants      2 of 2 items passed, 802 s
+  PASS  lvs          7 of 7 items passed, 2615 s
+  PASS  drc          3 of 3 items passed, 4068 s
+  PASS  slack        36 of 36 items passed, 4333 s
+  PASS  ir           2 of 2 items passed, 10331 s
+  PASS  routing      6 of 6 items passed, 11261 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS dpi_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The cluster's own layout is unchanged (frozen: no cell added, removed or resized, and no change to
+ports, netlist, clock tree or logic), and its figures equal the base cluster's of R24: setup
++27.3 ps at SS, hold +9.0 ps at FF, IR drop 1.13% on VDD and 1.11% on VSS (limit 1.8%), 179.8 mW
+on the workload, no DRC marker outside the rules that stock blocks break in 490 of the 2,450
+windows, and routing and LVS clean. The levels check found the ECO engine's report of R28 PASS.
+The mutants caught 28 of 30 and 17 of 20 (survivors 11 and 12, and 91, 92 and 106, section
+Cluster testbench and mutants), and coverage is 99.7% of lines and 99.3% of branches. Its figures
+went to ``runs/signoff.csv``.
+
+Most of the run's time went into steps that run one at a time: timing, the two IR drop solutions
+(15 minutes each) and the routing check's tiles. DRC, on 14 cores, ended after 68 minutes.
+
+Status
+------
+
+Both ECO levels are signed off by whole runs: the engine by R28 and the cluster by R34. The engine's
+run R28 used the ECO cases from before the cluster's testbench was extended (commit f739def). Its
+bench reads the same cases, so the next ``make signoff`` runs it again on them.
