@@ -251,14 +251,16 @@ checks-summary:
 # peak memory go to LEVEL.usage.json beside its log.
 SIGNOFF_LEVELS := dpi_engine dpi_cluster
 SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
-# An engine run peaked at 24 GiB and a cluster run passed 20 GiB in its first
-# 20 minutes, against 47 GiB in the machine: the engines go side by side on 7
-# cores each, and the clusters one at a time on 14.
+# An engine run peaked at 24 GiB and a cluster run at 30 GiB (35 GiB in use on
+# the machine), against 47 GiB: the engines go side by side on 7 cores each,
+# and the clusters one at a time on 14, never beside an engine. Engines take
+# the lock shared and clusters take it alone, so a cluster whose own engine
+# has passed still waits for the other engine's run to end.
 SIGNOFF_CORES := 7
 SIGNOFF_CASES = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tests/cases/*.hex $(PROJECT)/tests/cases/eco/*.hex)))
 SIGNOFF_CLUSTER_CORES := 14
 
-# $(1) level, $(2) cores, $(3) a lock that runs of the same size take in turn;
+# $(1) level, $(2) cores, $(3) cluster for a run that takes the lock alone;
 # a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
 	rm -f $@ && mkdir -p $(BUILD)/signoff
@@ -267,7 +269,7 @@ define signoff_level
 	  cat $(BUILD)/signoff/$(1).reuse.log; \
 	else \
 	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json $(SIGNOFF_CASES) && \
-	  $(if $(3),flock $(BUILD)/signoff/$(3).lock) $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
+	  flock $(if $(3),,-s) $(BUILD)/signoff/$(or $(3),cluster).lock $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
 	    signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
 	fi; \
 	grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -1 > $@.partial
