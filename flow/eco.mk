@@ -106,7 +106,7 @@ $(BUILD)/signoff/dpi_engine_eco/verdict.txt: $(addprefix $(ECO_ENGINE_RESULTS)/6
 
 $(BUILD)/signoff/dpi_cluster_eco/verdict.txt: $(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,gds def) $(ECO_CLUSTER_ENGINE_VIEWS) \
   $(ECO_STAMP) $(PROJECT)/signoff/dpi_cluster_eco.toml | $(BUILD)/signoff/dpi_engine_eco/verdict.txt
-	$(call signoff_level,dpi_cluster_eco,$(SIGNOFF_CLUSTER_CORES),cluster)
+	$(call signoff_level,dpi_cluster_eco,$(SIGNOFF_CLUSTER_CORES),cluster,$(patsubst $(PROJECT)/%,%,$(BUILD))/signoff/dpi_engine_eco/report.json)
 
 # hand-off views of the ECO revision; the cluster's abstract is the base one
 ECO_CLUSTER_HANDOFF_VIEWS := $(CLUSTER_BUILD)/cluster_views_eco

@@ -260,7 +260,8 @@ SIGNOFF_CORES := 7
 SIGNOFF_CASES = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tests/cases/*.hex $(PROJECT)/tests/cases/eco/*.hex)))
 SIGNOFF_CLUSTER_CORES := 14
 
-# $(1) level, $(2) cores, $(3) cluster for a run that takes the lock alone;
+# $(1) level, $(2) cores, $(3) cluster for a run that takes the lock alone,
+# $(4) files that the run reads besides those its report lists;
 # a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
 	rm -f $@ && mkdir -p $(BUILD)/signoff
@@ -268,7 +269,7 @@ define signoff_level
 	  > $(BUILD)/signoff/$(1).reuse.log; then \
 	  cat $(BUILD)/signoff/$(1).reuse.log; \
 	else \
-	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json $(SIGNOFF_CASES) && \
+	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(BUILD)/signoff/$(1).inputs.json $(SIGNOFF_CASES) $(4) && \
 	  flock $(if $(3),,-s) $(BUILD)/signoff/$(or $(3),cluster).lock $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
 	    signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
 	fi; \
@@ -282,10 +283,11 @@ $(BUILD)/signoff/dpi_engine/verdict.txt: $(addprefix $(ENGINE_RESULTS)/6_final.,
   $(PROJECT)/signoff/dpi_engine.toml
 	$(call signoff_level,dpi_engine,$(SIGNOFF_CORES))
 
-# the cluster's power and levels checks read the engine's passed report
+# The cluster's power and levels checks read the engine's passed report, so
+# that report joins the cluster's stamp and a new engine run runs it again.
 $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final.,gds def) $(CLUSTER_ENGINE_VIEWS) \
   $(PROJECT)/signoff/dpi_cluster.toml | $(BUILD)/signoff/dpi_engine/verdict.txt
-	$(call signoff_level,dpi_cluster,$(SIGNOFF_CLUSTER_CORES),cluster)
+	$(call signoff_level,dpi_cluster,$(SIGNOFF_CLUSTER_CORES),cluster,$(patsubst $(PROJECT)/%,%,$(BUILD))/signoff/dpi_engine/report.json)
 
 # Layouts first, one step at a time at the flow's fixed thread count. The
 # sign-off runs then go two at a time: both engines, then the clusters in turn,
