@@ -1594,12 +1594,191 @@ module dpi_engine_tb;
     check_drops("after 65538 lone headers");
   endtask
 
+  // core resets
+
+  bit in_reset = 1'b0;
+  bit data_sent = 1'b0;
+
+  // Beats of one flow until rst_n falls, while a tracker write crosses the ring; rst_n falls
+  // `lead` core cycles after the write's data word and stays low for `length` cycles. The write
+  // is answered with done or error, and the register then reads as the new value or as its reset
+  // value, never as the older one.
+  task automatic reset_trial(input int slot, input int other, input int lead, input int length);
+    logic [31:0] older;
+    logic [31:0] newer;
+    logic [31:0] header;
+    logic [31:0] answer;
+    logic [127:0] data;
+    int sent;
+
+    // limit 0 keeps tracker 9 from firing, whichever value it holds
+    older = {5'd0, 6'(random_word() % 63 + 1), 6'(random_word() % 63 + 1), 15'd0};
+    newer = older ^ {5'd0, 6'd21, 6'd42, 15'd0};
+    ring_write(SPACE_TRACKER, 9, older);
+    header = ring_header(1'b1, NODE, SPACE_TRACKER, 9);
+    in_reset = 1'b0;
+    data_sent = 1'b0;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_expect_nothing("before a write that meets a core reset");
+        ring_put(1'b1, header);
+        ring_step();
+        ring_put(1'b0, newer);
+        data_sent = 1'b1;
+        ring_step();
+        ring_wait(2, 2 * RING_TURNAROUND);
+        if (ring_seen.size() < 2) begin
+          fail($sformatf("write meeting a core reset %0d cycles after its data: %0d words back", lead,
+                         ring_seen.size()));
+        end else if (ring_seen[0] != {1'b1, header | HEADER_DONE} && ring_seen[0] != {1'b1, header | HEADER_ERROR}) begin
+          fail($sformatf("write meeting a core reset %0d cycles after its data: header %0d %h", lead,
+                         ring_seen[0][32], ring_seen[0][31:0]));
+        end else if (ring_seen[1][32]) begin
+          fail("write meeting a core reset answered without its data word");
+        end
+        ring_seen.delete();
+        ring_seen_edge.delete();
+        ring_idle(RING_SPACING);
+      end
+      begin
+        wait (data_sent);
+        repeat (lead) @(negedge clk);
+        @(negedge clk);
+        watching = 1'b0;
+        in_reset = 1'b1;
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        sent = 0;
+        while (!in_reset) begin
+          if (beat_credits > 0) begin
+            for (int b = 0; b < 16; b++) begin
+              logic [7:0] value;
+              value = random_byte();
+              data[8*b +: 8] = value[7:5] == 3'd0 ? {6'd0, value[1:0]} : 8'h00;
+            end
+            put_beat(slot, data, 16, sent == 0, 1'b0, 1'b0);
+            sent++;
+          end
+          step();
+        end
+      end
+    join
+
+    // the core leaves reset with empty slots, and patterns and limits cleared
+    idle(8);
+    ring_idle(4);
+    @(negedge clk);
+    reset_state();
+    watching = 1'b1;
+    ring_command(1'b0, NODE, SPACE_TRACKER, 9, '0, 1'b0, answer);
+    if (answer == newer) begin
+      tracker_a[9] = int'(newer[20:15]);
+      tracker_b[9] = int'(newer[26:21]);
+    end else if (answer != '0) begin
+      fail($sformatf("tracker 9 reads %h after a write met a core reset %0d cycles after its data, expected %h or 0",
+                     answer, lead, newer));
+    end
+    ring_read(SPACE_TRACKER, 0, 32'h0, "tracker 0 after a core reset");
+    ring_read(SPACE_MATCHER, 1, 32'h0, "matcher 0 after a core reset");
+
+    // the slot of the interrupted packet starts again from the empty context
+    set_single(0, 5'd0);
+    set_single(1, 5'd1);
+    set_tracker(0, 5, 0, 1);
+    data = fill_bytes(8'h00);
+    data[15:8] = 8'h02;
+    send_beat(slot, data, 16, 1'b1, 1'b0, 1'b0);
+    data = fill_bytes(8'h00);
+    data[7:0] = 8'h01;
+    data[39:32] = 8'h02;
+    send_beat(slot, data, 16, 1'b0, 1'b1, 1'b0);
+    drain();
+    evict_and_fill(other, half0_of(other), half1_of(other), 0);
+  endtask
+
+  task automatic run_resets();
+    reset_both();
+    read_matchers();
+    load_class_table();
+    set_single(0, 5'd0);
+    set_single(1, 5'd1);
+    set_tracker(0, 5, 0, 1);
+    for (int trial = 0; trial < 48; trial++) begin
+      reset_trial(trial, trial + 8, trial % 24, trial < 24 ? 3 : 10);
+    end
+  endtask
+
+  // workload
+
+  // Back-to-back 64-byte payloads, each of another resident flow, offered as fast as the credits
+  // allow. A flow change after a run of two or more lane groups costs no cycle, so the window
+  // may exceed the lane groups only by two cycles at its ends.
+  task automatic run_workload();
+    logic [7:0] symbols [8];
+    logic [4:0] classes [8];
+    logic [127:0] data;
+    longint accepted [$];
+    longint groups;
+    longint window;
+    real duty;
+    reset_both();
+    read_matchers();
+
+    // symbols in classes 0 to 6, the first and fifth in class 8 too, and byte 0 in none
+    for (int k = 0; k < 7; k++) begin
+      symbols[k] = 8'h61 + 8'(k);
+      ring_write(SPACE_CLASS, int'(symbols[k]), (32'd1 << k) | (k % 4 == 0 ? 32'h100 : 32'h0));
+    end
+    symbols[7] = 8'h00;
+    ring_write(SPACE_CLASS, 0, 32'h0);
+
+    classes = '{5'd0, 5'd1, 5'd2, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0};
+    set_matcher(0, 3, classes, 1'b1);
+    classes = '{5'd3, 5'd4, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0};
+    set_matcher(1, 2, classes, 1'b1);
+    classes = '{5'd8, 5'd5, 5'd6, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0};
+    set_matcher(2, 3, classes, 1'b1);
+    set_tracker(0, 64, 0, 1);
+    set_tracker(1, 200, 1, 2);
+    set_tracker(2, 32766, 2, 0);
+
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int packet = 0; packet < 2 * SLOTS; packet++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int b = 0; b < 16; b++) begin
+          data[8*b +: 8] = symbols[random_word() % 8];
+        end
+        put_beat(packet % SLOTS, data, 16, beat == 0, beat == 3, 1'b0);
+        accepted.push_back(cycle);
+        step();
+      end
+    end
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    drain();
+
+    // lane groups after eight warm-up beats, over the cycles from the warm-up beat to the last
+    groups = 4 * longint'(accepted.size() - 9);
+    window = accepted[accepted.size() - 1] - accepted[8];
+    duty = 100.0 * real'(groups) / real'(window);
+    $display("duty: %0d lane groups in %0d cycles, %.1f%%", groups, window, duty);
+    if (window > groups + 2) begin
+      fail($sformatf("%0d lane groups of 64-byte payloads took %0d cycles", groups, window));
+    end
+    $display("FIGURE engine_duty_pct %.1f", duty);
+  endtask
+
   initial begin
     tracing = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "victims";
     end
     case (test_name)
+      "workload": watchdog = 20000;
+      "resets": watchdog = 200000;
       "victims": watchdog = 400000;
       "lru": watchdog = 200000;
       "patterns": watchdog = 400000;
@@ -1609,6 +1788,8 @@ module dpi_engine_tb;
       default: watchdog = 1000;
     endcase
     case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
       "victims": run_victims();
       "lru": run_lru();
       "patterns": run_patterns();
