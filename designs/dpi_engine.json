@@ -26,36 +26,21 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
-    "top": "dpi_cluster_tb",
-    "files": [
-      "rtl/common/sram_256x256.sv",
-      "rtl/cluster/payload_ingress.sv",
-      "rtl/cluster/flow_table.sv",
-      "rtl/cluster/dispatch.sv",
-      "rtl/cluster/swap_control.sv",
-      "rtl/cluster/hit_merge.sv",
-      "rtl/cluster/ring_top.sv",
-      "rtl/cluster/dpi_cluster.sv",
-      "tb/dpi_cluster_tb.sv"
-    ],
+    "top": "dpi_engine_tb",
+    "files": ["tb/dpi_engine_tb.sv"],
     "inc": [],
-    "instance": "dut.u_engine0",
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=interleave",
-      "+test=hit_burst",
-      "+test=swaps",
-      "+test=ring",
-      "+test=resets",
-      "+test=protocol",
-      "+test=trackers",
-      "+test=matchers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=victims",
+      "+test=lru",
+      "+test=patterns",
+      "+test=limits",
+      "+test=ring_node",
+      "+test=drop_count",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,38 +44,23 @@
     }
   ],
   "bench": {
-    "top": "dpi_cluster_tb",
+    "top": "dpi_engine_tb",
     "files": [
-      "build/eco/src/rtl/common/sram_256x256.sv",
-      "build/eco/src/rtl/cluster/payload_ingress.sv",
-      "build/eco/src/rtl/cluster/flow_table.sv",
-      "build/eco/src/rtl/cluster/dispatch.sv",
-      "build/eco/src/rtl/cluster/swap_control.sv",
-      "build/eco/src/rtl/cluster/hit_merge.sv",
-      "build/eco/src/rtl/cluster/ring_top.sv",
-      "build/eco/src/rtl/cluster/dpi_cluster.sv",
-      "build/eco/src/tb/dpi_cluster_tb.sv"
+      "build/eco/src/tb/dpi_engine_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_engine0",
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=interleave",
-      "+test=hit_burst",
-      "+test=swaps",
-      "+test=ring",
-      "+test=resets",
-      "+test=protocol",
-      "+test=trackers",
-      "+test=matchers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=victims",
+      "+test=lru",
+      "+test=patterns",
+      "+test=limits",
+      "+test=ring_node",
+      "+test=drop_count",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

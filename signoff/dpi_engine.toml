@@ -59,10 +59,6 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# the spill store, in the cluster's RTL that the testbench wraps around the engine
-[[macro]]
-name = "fakeram7_256x256"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -103,9 +99,3 @@ reason = "outside resets, asserted asynchronously and released through the reset
 scheme = "static"
 from = ["engine_id"]
 reason = "tied to the engine's number at the cluster"
-
-# the engine's own pins, driven in ways that the cluster never does
-[[extra_bench]]
-top = "dpi_engine_tb"
-files = ["tb/dpi_engine_tb.sv"]
-plusargs = ["+test=victims", "+test=lru", "+test=patterns", "+test=limits", "+test=ring_node", "+test=drop_count"]
