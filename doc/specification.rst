@@ -615,5 +615,8 @@ of every flow in order, and the cycle of each hit for uncontended traffic. Swaps
 engines are modelled at the level of transactions, and the victim choice only where a test announces which engine a miss goes to.
 The self-checking testbench of the cluster is written from the specification by someone other than the RTL's author, and checks
 every hit against the model's list. Its twelve runs are ``workload``, ``latency``, ``interleave``, ``hit_burst``, ``swaps``,
-``ring``, ``resets``, ``protocol``, ``trackers``, ``matchers`` and ``random`` with two seeds. The swap protocol models are in
-``models/`` and run with ``make model``, outside CI.
+``ring``, ``resets``, ``protocol``, ``trackers``, ``matchers`` and ``random`` with two seeds. The engine partition is signed off
+with the engine-level testbench, which drives one engine through its ports and checks every hit, victim and evicted context against
+a reference inside the testbench. Its eight runs are ``workload``, ``victims``, ``lru``, ``patterns``, ``limits``, ``ring_node``,
+``drop_count`` and ``resets``, and its ``workload`` run measures ``engine_duty_pct`` on back-to-back 64-byte payloads. The swap
+protocol models are in ``models/`` and run with ``make model``, outside CI.

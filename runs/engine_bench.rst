@@ -6,8 +6,8 @@ as the cluster would, and checks what the Interface specifies there: the victim 
 pinning of slots, the evicted context, the inspection function for patterns written over the
 ring, and the ring node. It was added because the cluster's protocol never drives several engine
 behaviours, so the engine-level mutant check caught only 20 of 30 mutants with the cluster
-bench alone. It is an extra bench of ``signoff/dpi_engine.toml`` and counts for the coverage and
-mutant checks.
+bench alone. It was first an extra bench of ``signoff/dpi_engine.toml``, and is now the bench of
+the engine's design file in both revisions (section Release bars).
 
 The bench keeps its own reference of the inspection function (class vectors, matchers, trackers
 and each slot's context) and of the victim choice (six-bit ages, empty marks, refusals, the open
@@ -25,7 +25,14 @@ Runs
 
    * - Run
      - What it checks
-     - Time (s), -O0
+     - Time (s)
+   * - ``workload``
+     - Back-to-back 64-byte payloads of 128 resident flows, offered as fast as the beat credits allow,
+       with the matchers and trackers of the cluster's workload. The engine duty is counted as in the
+       cluster testbench, lane groups after eight warm-up beats over the cycles between the warm-up
+       beat and the last, and printed as ``engine_duty_pct``. The run fails when the window exceeds
+       the lane groups by more than two cycles. It gives the activity for power.
+     - 0.1
    * - ``victims``
      - Each of the 64 slots in turn is made the oldest and then pinned: by a beat taken from one
        cycle after to 14 cycles before command 0, by beats queued ahead of it, as the idle
@@ -33,40 +40,47 @@ Runs
        a pending fill. The victim must be the runner-up while the slot is pinned and the slot
        itself afterwards. For slots 32 to 63 the slot 32 below is held as the open run and by a
        queued hit, which must not block the answer.
-     - 5.4
+     - 1.5
    * - ``lru``
      - Empty slots after reset named oldest first, refusals by command 1, the preference that a
        beat gives back to a refused empty slot, closed slots named first until refused, and 80
        rounds of least recently used order under start-of-packet beats, command 1 and command 2.
-     - 0.1
+     - 0.03
    * - ``patterns``
      - Matcher words read back at every length and after each word is written alone. Every byte
        value in every lane against 24 classes, so that each class table copy is read at every
        address. For every matcher, its pattern whole and with each position broken, at each lane
        alignment, with full and mixed lengths and with the low word rewritten alone. Matcher
        numbers at or above ``MATCHERS``, and a class table rewrite.
-     - 10.9
+     - 2.8
    * - ``limits``
      - Limits 1 to 4 in every tracker with A and B inside one lane group, limits 1 to 16, limits
        with every pattern of their two low bits at distances limit - 1 to limit + 1 in each lane,
        A and B on one byte, and limits of 32752 to 32766 and 0 over a 64 KB stream.
-     - 8.6
+     - 2.6
    * - ``ring_node``
      - Register map, unused bits and error cases, writes to node 7, commands for other nodes passed
        unchanged in two cycles, data words after gaps of 0 to 3 cycles, busy drops with and
        without a data gap, headers without data, commands 2 to 16 cycles apart (each answered or
        counted), the drop count, ring resets with commands in the first two cycles after them,
        and commands during a core reset.
-     - 0.8
+     - 0.1
    * - ``drop_count``
      - 65,538 headers without data, with the drop count read after 1,000, 65,535 and 65,538.
-     - 14.7
+     - 3.4
+   * - ``resets``
+     - 48 core resets alone, each in the middle of a packet and while a tracker write crosses the
+       ring, with ``rst_n`` falling 0 to 23 core cycles after the write's data word and held low for
+       3 or 10 cycles. The write must be answered with done or error, and the register must then
+       read as the new value or as its reset value, never as the older one. After each reset the
+       trackers and matchers read as cleared, the interrupted slot starts from the empty context,
+       another slot is evicted as the empty context, and no hit or credit of the traffic before the
+       reset comes out.
+     - 0.9
 
-The times are for the sign-off mutant build of the engine compiled without C++ optimisation, 40.6 s
-for the six runs together. Sign-off compiles with ``-O1``, which ran the earlier version of the
-longest run (``drop_count``) in 4.1 s against 18 s here, so the six runs should take about 10 s.
-Every run ends with ``BENCH PASS`` on the RTL, built standalone in the simulator and in the
-sign-off build.
+The times are the simulator's wall times in the sign-off bench build (``-O1``) of the base
+revision, 11.5 s for the eight runs together. Every run ends with ``BENCH PASS`` on the RTL of both
+revisions in the sign-off build.
 
 Mutants
 -------
@@ -177,3 +191,123 @@ spare bits 0x1c6f, expected zero, and five more slots after it) and passes since
 holds the running flow's spare bits in a register of their own (16 flops) and stages them with its
 trackers on a save. All six runs of this bench and the twelve of the cluster's passed on the fixed
 RTL in the simulator.
+
+Release bars
+------------
+
+At a release only the bench of the design file counts for the coverage and mutant checks, and the
+engine's design file named the cluster testbench, run through ``dut.u_engine0``. The whole sign-off
+runs of both engine revisions started at 04:43 on 2026-12-21 passed with this bench as an extra
+bench. The base run reported the lines below, and the ECO run the same notes::
+
+    PASS  mutants      2 of 2 items passed, 2905 s
+            note: all: 66.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+20 of 30 is under the bar of 26. Mutants 7, 11, 16, 19, 24, 27 and 28 were caught only by this
+bench. Two changes were open: stimulus through the cluster's ports that reaches these mutants, or
+this bench as the engine's own. The first changes the cluster testbench, an input of both cluster
+configurations, so both cluster revisions would have to be signed off again. The second changes
+only inputs of the two engine configurations, and the cluster testbench still runs over the
+engine's RTL in the cluster's own sign-off. It was measured first, on dc63f7f with both design files
+naming this bench and its six runs (``--only coverage,mutants``): 27 of 30 and 19 of 20 mutants,
+97.5% of lines and 97.0% of branches. That meets the bars, so stimulus at the cluster's ports was
+not tried.
+
+A design file's bench must also give the engine duty that the engine's goal reads and the activity
+for power, and the cluster testbench had been the engine's only source of core resets in
+mid-traffic. Commit e9aead7 adds the ``workload`` and ``resets`` runs, and 6e268e0 makes this bench
+the bench of both engine design files and removes the extra bench, and with it the spill store's
+macro entry, from both engine configurations. ``eco/tb.patch`` applies to the new bench without
+offset or fuzz, and ``make eco-sources`` builds the ECO copy from it. The ECO cluster's testbench
+and every other patched file are unchanged, byte for byte, from the ones that the release run's ECO
+sources hold.
+
+Each revision was run with ``--only design,bench`` and then ``--only coverage,mutants`` at ``-j 2``,
+since the sign-off command refuses ``--release`` with ``--only`` ("a release runs every check:
+drop --only"). No extra bench is left, so the figures below are those of the design file's bench.
+The base run of coverage and mutants was made on e9aead7's testbench before one comment was
+reworded, with the spill store's macro entry still in the configuration. Base on 6e268e0, design
+and bench::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        12 of 12 items passed, 203 s
+    figures: bench_workload_start_ns=2038 bench_workload_end_ns=3887.8 bench_engine_duty_pct=100
+
+Base, coverage and mutants::
+
+    PASS  coverage     3 of 3 items passed, 201 s
+    lines pass 99.508 % (at least 90), 607 of 610 covered
+    branches pass 98.344 % (at least 90), 297 of 302 covered
+    PASS  mutants      2 of 2 items passed, 698 s
+    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+ECO on 6e268e0's configuration and e9aead7's testbench, bench, coverage and mutants::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        12 of 12 items passed, 195 s
+    figures: bench_workload_start_ns=2038 bench_workload_end_ns=3887.8 bench_engine_duty_pct=100
+    lines pass 99.836 % (at least 90), 609 of 610 covered
+    branches pass 99.013 % (at least 90), 301 of 304 covered
+    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table:: Figures of the design file's bench alone
+   :header-rows: 1
+
+   * - Revision
+     - Bench
+     - Runs passed
+     - Mutants, all (bar 26 of 30)
+     - Mutants, control (bar 14 of 20)
+     - Lines (bar 90%)
+     - Branches (bar 90%)
+   * - base, before
+     - cluster testbench
+     - 12 of 12
+     - 20 of 30
+     - 17 of 20
+     - 99.8%
+     - 99.3%
+   * - base, after
+     - engine testbench
+     - 8 of 8
+     - 27 of 30
+     - 19 of 20
+     - 99.5%
+     - 98.3%
+   * - ECO, before
+     - cluster testbench
+     - 12 of 12
+     - 20 of 30
+     - 17 of 20
+     - 99.8%
+     - 99.3%
+   * - ECO, after
+     - engine testbench
+     - 8 of 8
+     - 27 of 30
+     - 19 of 20
+     - 99.8%
+     - 99.0%
+
+The survivors are those of the Survivors section (1, 20 and 21 in the pin table, 94 in the ring
+node), and mutant 14 is set aside as before. The ``workload`` run gives an engine duty of 100% (2012
+lane groups in 2012 cycles) in both revisions. A copy of the bench that waits 24 cycles after each
+payload gave 57.4% and ``BENCH FAIL``, and a copy whose ``resets`` run never lowers ``rst_n`` failed
+on the tracker and matcher reads and on the hits after the reset. In the base revision this bench
+reaches no lane group of one byte that ends a beat (``class_window.sv`` line 41, ``rule_tracker.sv``
+line 35) and no command 2 that waits while a flow change is in flight (``context_store.sv`` line
+110), both of which the cluster testbench reaches. Neither bench reaches a fill whose second half
+comes late or the swap sequence's default state (lines 114 and 115), because the Interface sends
+the two halves on consecutive cycles. In the ECO revision the lane group of one byte is reached
+and the other three are left (lines 112, 116 and 117 of its context store).
+
+Gate-level simulation, power, IR drop, the goals and the record were not run, because they need
+the layouts. Both engine configurations have to be signed off again: gate-level simulation now runs
+this bench on both netlists, power and IR drop take their activity from its ``workload`` run
+(4324 core cycles, where the cluster's run of 4.9 us gave 36.2 mW), and the bench figures
+``bench_workload_start_ns`` and ``bench_workload_end_ns`` move from 2987 and 4848.6 ns to 2038 and
+3887.8 ns, while ``bench_max_latency_cycles`` is no longer printed at this level. The cluster
+configurations read none of the changed files.
