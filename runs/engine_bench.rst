@@ -197,8 +197,8 @@ Release bars
 
 At a release only the bench of the design file counts for the coverage and mutant checks, and the
 engine's design file named the cluster testbench, run through ``dut.u_engine0``. The whole sign-off
-runs of both engine revisions started at 04:43 on 2026-12-21 passed with this bench as an extra
-bench. The base run reported the lines below, and the ECO run the same notes::
+runs of both engine revisions in the release run, R36 and R37 (``runs/release.rst``), passed with
+this bench as an extra bench. The base run reported the lines below, and the ECO run the same notes::
 
     PASS  mutants      2 of 2 items passed, 2905 s
             note: all: 66.7% by the design's own bench alone, which is what binds at a release
@@ -310,4 +310,5 @@ this bench on both netlists, power and IR drop take their activity from its ``wo
 (4324 core cycles, where the cluster's run of 4.9 us gave 36.2 mW), and the bench figures
 ``bench_workload_start_ns`` and ``bench_workload_end_ns`` move from 2987 and 4848.6 ns to 2038 and
 3887.8 ns, while ``bench_max_latency_cycles`` is no longer printed at this level. The cluster
-configurations read none of the changed files.
+configurations read none of the changed files, but their power and levels checks read the engine's
+report, so both clusters are signed off again after their engines.
