@@ -69,11 +69,11 @@ ended in PASS and recorded exactly the handed-off def, gds and SDC, and otherwis
 Revisions
 ---------
 
-Both revisions are signed off at both levels by whole sign-off runs: the base engine by R30 on the
-layout of run R11, the base cluster by R24 on the layout of run R13, the ECO engine by R28 and the
-ECO cluster by R34. ``make handoff`` writes the manifest only from reports that passed on exactly
-the handed-off files, so the base cluster's folder waits for a new run of its level (its GDS was
-written again after R24, with the same layout but new date fields).
+The release run of ``make signoff`` at commit df65f32 signed off the base engine (R36), the ECO
+engine (R37) and the base cluster (R38) by whole sign-off runs. Its run of the ECO cluster (R39)
+comes when it resumes, and until then the ECO cluster's last whole run is R34, on the same DEF.
+``make handoff`` writes the manifest only from reports that passed on exactly the handed-off files,
+so the ECO cluster's folder waits for R39.
 
 The chip should be integrated with the base revision while the customer decides on the ECO. The ECO changes only the inside of the
 engines. The engine's LEF written from the ECO database equals the base one (run R21), and the cluster's layout, ports, netlist and
@@ -154,7 +154,7 @@ Clocks
 The port budgets below count from the mean clock arrival at the cluster's port registers, not from the clock pin. The insertion
 delay from each clock pin to those registers is:
 
-.. list-table:: Insertion delay at the port registers, base revision (run R24)
+.. list-table:: Insertion delay at the port registers, base revision (run R38)
    :header-rows: 1
 
    * - Clock
@@ -177,8 +177,8 @@ The chip's registers that drive and take the cluster's ports must therefore be c
 insertion delay. The handed-off Liberty models carry it in their clock tree path arcs, so the chip's clock tree can be balanced to
 it. Sign-off holds every port register to within 5% of the period from the mean (45.5 ps on ``clk``, 200 ps on
 ``ring_clk``), and the chip must hold its own registers on these ports to the same bar. Any skew left between them comes out of the
-budget of the ports concerned. The cluster's tree has 21.8 ps of skew and 27.4 ps of clock slew at TT (run R24). The ECO revision
-keeps this tree (run R22), and its clock figures have not been measured by a sign-off run.
+budget of the ports concerned. The cluster's tree has 21.8 ps of skew and 27.4 ps of clock slew at TT (run R38). The ECO revision
+keeps this tree (run R22), and its whole run R34 gave the same clock figures.
 
 Resets
 ------
@@ -324,7 +324,7 @@ floorplan script (``flow/dpi_cluster/floorplan.py``) for the frozen outline.
      - 677.216
 
 The bands hold 3,616 of the 10,807 M7 tracks (33.5%). No cluster metal lies in them (run C2), the routed cluster has 30.2 mm of
-M7 wire, all of it between the bands (run R24), and the cluster's hand-off LEF has no M7 shape in a band.
+M7 wire, all of it between the bands (run R38), and the cluster's hand-off LEF has no M7 shape in a band.
 
 Power
 -----
@@ -349,16 +349,16 @@ with the chip's own landings.
      - 1.13% (7.94 mV, at ``u_engine3``)
      - 1.11% (7.80 mV, at ``u_engine0``)
      - 1.8%
-     - R24
+     - R38
    * - engine, its M6 pins to the cells
      - 0.49% (3.44 mV)
      - 0.51% (3.55 mV)
      - 1.2%
-     - R17
+     - R36
 
 The drops of the two levels add, so the drop from the landings to the engines' cells is at most 1.62% on either rail. The chip's own grid down
 to the M7 straps is outside these figures. The cluster draws 179.8 mW at TT on the testbench's workload, of which 174.8 mW is in
-the macros and the engines, with each engine at the 36.21 mW of its own run (run R24). The SRAMs are counted at the
+the macros and the engines, with each engine at the 36.21 mW of its own run (run R38). The SRAMs are counted at the
 specification's figures, 62.5 mW a cluster (12 mW in each engine and 14.5 mW in the top's own macros), so power and IR drop are
 estimates.
 
@@ -390,7 +390,7 @@ flops returns its input inverted *n* times. The ECO revision keeps every chain's
 The ``shift`` constraints run both clocks at 10 ns with ``scan_en`` held at 1, and each chain shifts on its own domain's clock port,
 so the tester drives both clocks. Every input and output, scan ports included, has 4,000 ps outside the cluster, counted from the
 mean clock arrival of its domain (40% of the shift period). Shift mode has +297.9 ps of setup at SS and +9.0 ps of hold at FF
-(run R24). The ``func`` constraints hold ``scan_en`` at 0 and leave the scan ports 91 ps outside, because nothing on them is sampled
+(run R38). The ``func`` constraints hold ``scan_en`` at 0 and leave the scan ports 91 ps outside, because nothing on them is sampled
 in functional mode, and capture runs at speed under them. Capture runs the logic on shifted data and can write the macros, so after a
 scan test the cluster is brought up again as from power-up, class tables included.
 

@@ -395,3 +395,58 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 490 of 2,450 windows, LVS clean
      - as R13, no cell changed
      - `functional ECO <eco.rst>`_
+   * - R35
+     - both levels, both revisions
+     - df65f32, empty build folder in a new checkout
+     - ``make signoff``: every layout to GDS, 8 threads, 19.9 min
+     - -
+     - -
+     - -
+     - none
+     - -
+     - DEFs and netlists equal to those of R29 and R27
+     - `release sign-off <release.rst>`_
+   * - R36
+     - engine
+     - df65f32 (layout R35)
+     - ``make signoff``: whole sign-off run with --record on 7 cores, SIGNOFF PASS (28 checks), 48.7 min
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 164.16 um square, 45.4% utilization, 52,958 cells
+     - `release sign-off <release.rst>`_
+   * - R37
+     - engine ECO
+     - df65f32 (layout R35)
+     - ``make signoff``: whole sign-off run with --record on 7 cores beside R36, SIGNOFF PASS (29 checks), 48.8 min
+     - +28.3
+     - 0
+     - +9.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 214 added, 7 moved, 30 resized
+     - `release sign-off <release.rst>`_
+   * - R38
+     - cluster
+     - df65f32 (layout R35)
+     - ``make signoff``: whole sign-off run with --record on 14 cores, SIGNOFF PASS (29 checks), 207.2 min
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - 691.632 x 345.870 um, 18,423 cells
+     - `release sign-off <release.rst>`_
+   * - R39
+     - cluster ECO
+     - df65f32 (layout R35)
+     - ``make signoff``: stopped a minute after its start, resumes in the next session
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R38
+     - `release sign-off <release.rst>`_
