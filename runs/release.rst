@@ -231,7 +231,8 @@ Project checks (C5)
 were run by hand in the same checkout, as it would have run them, at 09:01 (13.8 minutes for the
 base revision, 14.0 for the ECO revision, 2.8 GiB each). In both, every check passes and every
 failing twin fails as it must ("checks on the final layouts: 0 not as expected"). A resumed
-``make signoff`` runs them again through make, which finds them up to date.
+``make signoff`` runs them again, since ``make checks`` removes its results first and always runs
+every check.
 
 .. list-table::
    :header-rows: 1
