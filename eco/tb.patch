@@ -164,7 +164,7 @@
      for (int b = 0; b < groups_before; b++) begin
        send_beat(other, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
      end
-@@ -1101,23 +1112,29 @@
+@@ -1105,23 +1116,29 @@
  
    // pattern runs
  
@@ -200,7 +200,7 @@
      drain();
    endtask
  
-@@ -1133,7 +1150,7 @@
+@@ -1137,7 +1154,7 @@
    endfunction
  
    // a pattern for every matcher, then every matcher's pattern in each lane position, whole and
@@ -209,7 +209,7 @@
    task automatic pattern_scan(input int slot, input int first_matcher, input int always_matcher,
                                input bit full_length, input bit rewrite_low);
      logic [7:0] bytes [$];
-@@ -1153,7 +1170,6 @@
+@@ -1157,7 +1174,6 @@
      for (int t = 0; t < tracker_total; t++) begin
        set_tracker(t, 1, always_matcher, first_matcher + t);
      end
@@ -217,7 +217,7 @@
      for (int t = 0; t < tracker_total; t++) begin
        int m;
        m = first_matcher + t;
-@@ -1161,18 +1177,19 @@
+@@ -1165,18 +1181,19 @@
          length = pattern_length[m];
          for (int broken = -1; broken < length; broken++) begin
            for (int align = 0; align < 4; align++) begin
@@ -239,7 +239,7 @@
      drain();
    endtask
  
-@@ -1243,11 +1260,12 @@
+@@ -1247,11 +1264,12 @@
  
    // tracker runs
  
@@ -253,7 +253,7 @@
          while (bytes.size() % 4 != align) begin
            bytes.push_back(8'h00);
          end
-@@ -1259,9 +1277,9 @@
+@@ -1263,9 +1281,9 @@
          repeat (6) begin
            bytes.push_back(8'h00);
          end
@@ -264,7 +264,7 @@
      drain();
    endtask
  
-@@ -1310,17 +1328,20 @@
+@@ -1314,17 +1332,20 @@
        distance_trials(11 + round, distances);
      end
  
@@ -292,7 +292,7 @@
      drain();
  
      // the longest limits, and the saturation of a tracker that never sees B
-@@ -1335,6 +1356,8 @@
+@@ -1339,6 +1360,8 @@
        bytes.push_back(8'h00);
      end
      bytes.push_back(8'h02);
@@ -301,7 +301,7 @@
      bytes.push_back(8'h01);
      repeat (32767) begin
        bytes.push_back(8'h00);
-@@ -1342,6 +1365,111 @@
+@@ -1346,6 +1369,111 @@
      bytes.push_back(8'h02);
      send_stream(15, bytes, 1'b1);
      drain();

@@ -42,10 +42,11 @@ Runs
        queued hit, which must not block the answer.
      - 1.5
    * - ``lru``
-     - Empty slots after reset named oldest first, refusals by command 1, the preference that a
-       beat gives back to a refused empty slot, closed slots named first until refused, and 80
-       rounds of least recently used order under start-of-packet beats, command 1 and command 2.
-     - 0.03
+     - With the class table loaded after the reset: empty slots named oldest first, refusals by
+       command 1, the preference that a beat gives back to a refused empty slot, closed slots named
+       first until refused, and 80 rounds of least recently used order under start-of-packet
+       beats, command 1 and command 2.
+     - 0.4
    * - ``patterns``
      - Matcher words read back at every length and after each word is written alone. Every byte
        value in every lane against 24 classes, so that each class table copy is read at every
@@ -79,7 +80,9 @@ Runs
      - 0.9
 
 The times are the simulator's wall times in the sign-off bench build (``-O1``) of the base
-revision, 11.5 s for the eight runs together. Every run ends with ``BENCH PASS`` on the RTL of both
+revision, 11.5 s for the eight runs together. The ``lru`` run took 0.03 s before it loaded the
+class table, and 0.38 s after (``--only function,gatesim`` run of the Gate-level simulation
+section). Every run ends with ``BENCH PASS`` on the RTL of both
 revisions in the sign-off build.
 
 Mutants
@@ -312,3 +315,44 @@ this bench on both netlists, power and IR drop take their activity from its ``wo
 3887.8 ns, while ``bench_max_latency_cycles`` is no longer printed at this level. The cluster
 configurations read none of the changed files, but their power and levels checks read the engine's
 report, so both clusters are signed off again after their engines.
+
+Gate-level simulation
+---------------------
+
+The first whole sign-off run of the base engine on this bench, R44 at commit 8f40e6e (32.4 min on
+7 cores, peak 16.6 GiB), failed in gate-level simulation alone, on the ``lru`` run of both
+netlists::
+
+    FAIL  gatesim      14 of 16 items passed, 1633 s
+            fail synth/test=lru: fails from seed1, seed2, seed3: BENCH FAIL, after: ERROR cycle 698 ring 158: slot 6 evicted half 0 000000084ebb8977d21f068a5fce913f98b261dc4ebb8977d21f068a5fce913f, expected 00000008fc13d9fbfc13d9fbfc13d9fbfc13d9fbfc13d9fbfc13d9fbfc13d9fb
+            fail final/test=lru: fails from seed1, seed2, seed3: ...
+    SIGNOFF FAIL dpi_engine (not signed off): 27 passed; failed: gatesim; ...
+
+The gate-level runs start every register, every SRAM word and the bench's own variables from
+random values (``+verilator+rand+reset+2`` with seeds 1 to 3), and from all ones. The ``lru`` run
+never loaded the class table. A saved context holds the class vectors of the bytes seen last, one
+from each lane's copy of the class table, so the evicted half 0 held four different power-up words
+of address 0 (``98b261dc``, ``5fce913f``, ``d21f068a`` and ``4ebb8977``, lanes 0 to 3), while the
+model took the power-up value of its own table (``fc13d9fb``). The RTL runs of the bench,
+coverage and mutant checks start every variable at zero (no ``+verilator+rand+reset``), and the
+gate-level runs from all ones start the copies and the model at one value too, so these passed. The
+fault was the bench's, not the design's: the Interface has the class tables loaded before traffic,
+and the ``patterns``, ``limits``, ``workload`` and ``resets`` runs load them. The ``lru`` run now
+loads the class table after its reset (``tb/dpi_engine_tb.sv``, ``run_lru``), and ``eco/tb.patch``
+was written again with its hunks four lines lower, with no other change. With that bench, on the
+same layouts (``--only function,gatesim`` at ``-j 2``, with coverage and mutants run with them)::
+
+    base:  PASS  gatesim      16 of 16 items passed, 1047 s
+           PASS  mutants      2 of 2 items passed, 1318 s
+    ECO:   PASS  gatesim      16 of 16 items passed, 1006 s
+           PASS  mutants      2 of 2 items passed, 1303 s
+
+The first ECO run of these checks read the ECO sources built before the change and failed as R44
+did; ``make eco-sources`` then copied and patched the new bench, and the run above followed. The
+mutant survivors are those of the Survivors section in both revisions. Whole sign-off runs of both
+engines on this bench follow in ``runs/release.rst``.
+
+The two runs of the same commit made in the earlier session, R40 (base) and R41 (ECO), ended on a
+machine that was then replaced, and their reports were lost with its build folder. The figures
+that they wrote to ``runs/signoff.csv`` equal R44's, so R40 most likely failed in the same way;
+neither result is known, and neither is used.

@@ -1036,6 +1036,10 @@ module dpi_engine_tb;
     logic [255:0] half1;
     reset_both();
     read_matchers();
+    // The saved contexts hold the class vectors of the bytes seen, so the four copies of the
+    // class table are loaded first: after power-up they hold whatever the SRAMs came up with,
+    // which differs between the copies and from the model's table.
+    load_class_table();
 
     // empty slots after reset, named oldest first and refused one by one
     for (int round = 0; round < 6; round++) begin
