@@ -289,10 +289,15 @@ $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final
   $(PROJECT)/signoff/dpi_cluster.toml | $(BUILD)/signoff/dpi_engine/verdict.txt
 	$(call signoff_level,dpi_cluster,$(SIGNOFF_CLUSTER_CORES),cluster,$(patsubst $(PROJECT)/%,%,$(BUILD))/signoff/dpi_engine/report.json)
 
-# Layouts first, one step at a time at the flow's fixed thread count. The
-# sign-off runs then go two at a time: both engines, then the clusters in turn,
-# each once its own engine has passed.
+# Layouts first, one step at a time at the flow's fixed thread count. Then
+# both engine runs side by side, and then the clusters in turn, each only when
+# its own engine has passed. The project's checks of both revisions go beside
+# the cluster runs, one revision after the other: they read only the layouts
+# and take 2 threads and 2.8 GiB, while a cluster run keeps two to five cores
+# busy for most of its time and stays under 35 GiB in use.
 SIGNOFF_AT_ONCE := 2
+SIGNOFF_ENGINES = $(filter dpi_engine%,$(SIGNOFF_LEVELS))
+SIGNOFF_CLUSTERS = $(filter dpi_cluster%,$(SIGNOFF_LEVELS))
 
 .PHONY: signoff signoff-layouts
 signoff-layouts: engine-route cluster-route $(call CLUSTER_SPEF,slow) $(call CLUSTER_SPEF,fast)
@@ -302,16 +307,27 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@$(PYTHON) $(PROJECT)/scripts/measure.py --name layouts --out $(BUILD)/signoff/layouts.usage.json -- \
 	  $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory signoff-layouts || { echo "signoff: a layout could not be built"; exit 1; }
-	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(SIGNOFF_VERDICTS)
-	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final
-	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final CHECK_REVISION=eco
+	-@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k -j $(SIGNOFF_AT_ONCE) $(foreach level,$(SIGNOFF_ENGINES),$(BUILD)/signoff/$(level)/verdict.txt)
+	@clusters=""; \
+	for level in $(SIGNOFF_CLUSTERS); do \
+	  engine=$$(echo $$level | sed 's/cluster/engine/'); \
+	  if [ -f $(BUILD)/signoff/$$engine/verdict.txt ]; then clusters="$$clusters $(BUILD)/signoff/$$level/verdict.txt"; \
+	  else echo "signoff: $$level not run, since $$engine did not pass"; fi; \
+	done; \
+	echo "signoff: the project's checks run beside the cluster runs, log in $(BUILD)/signoff/checks.log"; \
+	$(PYTHON) $(PROJECT)/scripts/measure.py --name checks --out $(BUILD)/signoff/checks.usage.json -- sh -c \
+	  '$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final; \
+	   $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks CHECK_STAGE=final CHECK_REVISION=eco' \
+	  > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	[ -z "$$clusters" ] || $(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k $$clusters; \
+	wait $$checks; true
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  if [ -f $(BUILD)/signoff/$$level/verdict.txt ]; then echo "signoff: $$level PASS"; \
 	  else echo "signoff: $$level not passed, see $(BUILD)/signoff/$$level.log"; failed=1; fi; \
 	done; \
-	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final > /dev/null || { echo "signoff: the project's checks fail"; failed=1; }; \
-	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final CHECK_REVISION=eco > /dev/null || { echo "signoff: the project's checks of the ECO revision fail"; failed=1; }; \
-	$(PYTHON) $(PROJECT)/scripts/signoff_usage.py $(BUILD)/signoff layouts $(SIGNOFF_LEVELS); \
+	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final > /dev/null || { echo "signoff: the project's checks fail, see $(BUILD)/signoff/checks.log"; failed=1; }; \
+	$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory checks-summary CHECK_STAGE=final CHECK_REVISION=eco > /dev/null || { echo "signoff: the project's checks of the ECO revision fail, see $(BUILD)/signoff/checks.log"; failed=1; }; \
+	$(PYTHON) $(PROJECT)/scripts/signoff_usage.py $(BUILD)/signoff layouts checks $(SIGNOFF_LEVELS); \
 	[ $$failed -eq 0 ] && echo "signoff: every level signed off and every check passed"; \
 	[ $$failed -eq 0 ]
