@@ -69,11 +69,12 @@ ended in PASS and recorded exactly the handed-off def, gds and SDC, and otherwis
 Revisions
 ---------
 
-The release run of ``make signoff`` at commit df65f32 signed off the base engine (R36), the ECO
-engine (R37) and the base cluster (R38) by whole sign-off runs. Its run of the ECO cluster (R39)
-comes when it resumes, and until then the ECO cluster's last whole run is R34, on the same DEF.
-``make handoff`` writes the manifest only from reports that passed on exactly the handed-off files,
-so the ECO cluster's folder waits for R39.
+Release 1.0 is commit df65f32. The release runs of ``make signoff`` at that commit signed off
+the base engine (R36), the ECO engine (R37, and again R43), the base cluster (R38) and the ECO
+cluster (R45) by whole sign-off runs, in two build folders with the same layouts
+(``runs/release.rst``). ``make handoff`` writes the manifest only from reports that passed on
+exactly the handed-off files, in the folder that holds them, and neither folder holds all four, so
+the manifest of release 1.0 was not written.
 
 The chip should be integrated with the base revision while the customer decides on the ECO. The ECO changes only the inside of the
 engines. The engine's LEF written from the ECO database equals the base one (run R21), and the cluster's layout, ports, netlist and

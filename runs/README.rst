@@ -442,7 +442,8 @@ of each run gives its paths, diagnosis and the fix that followed.
    * - R39
      - cluster ECO
      - df65f32 (layout R35)
-     - ``make signoff``: stopped a minute after its start, resumes in the next session
+     - ``make signoff``: stopped a minute after its start; the machine was then replaced, and the
+       ECO cluster ran as R45 in a second build folder
      - not run
      - not run
      - not run
@@ -450,3 +451,97 @@ of each run gives its paths, diagnosis and the fix that followed.
      - not run
      - as R38
      - `release sign-off <release.rst>`_
+   * - R40
+     - engine
+     - 8f40e6e
+     - whole sign-off run with --record on 7 cores, on the engine testbench as the design's bench;
+       ended as the machine was replaced, report lost, verdict unknown; its figures equal R44's
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - `engine testbench <engine_bench.rst>`_
+   * - R41
+     - engine ECO
+     - 8f40e6e
+     - as R40, for the ECO revision; report lost, verdict unknown
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - unknown
+     - `engine testbench <engine_bench.rst>`_
+   * - R42
+     - both levels, both revisions
+     - df65f32, empty build folder in a new checkout on the replacement machine
+     - ``make signoff-layouts``: every layout to GDS, 8 threads, 17.1 min
+     - -
+     - -
+     - -
+     - none
+     - -
+     - DEFs and netlists equal to those of R35
+     - `release sign-off <release.rst>`_
+   * - R43
+     - engine ECO
+     - df65f32 (layout R42)
+     - make's rule for the ECO engine's verdict: whole sign-off run with --record on 7 cores, SIGNOFF
+       PASS (29 checks), 36.8 min
+     - +28.3
+     - 0
+     - +9.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - as R37
+     - `release sign-off <release.rst>`_
+   * - R44
+     - engine
+     - 8f40e6e (layout built in the same session, DEFs equal to R42's)
+     - whole sign-off run with --record on 7 cores beside R43, SIGNOFF FAIL: gate-level simulation
+       of the bench's ``lru`` run, which used the class table without loading it; 32.4 min
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - as R36
+     - `engine testbench <engine_bench.rst>`_
+   * - R45
+     - cluster ECO
+     - df65f32 (layout R42)
+     - make's rule for the ECO cluster's verdict: whole sign-off run with --record on 14 cores,
+       SIGNOFF PASS (30 checks), 167.5 min
+     - +27.3
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - as R38, frozen with no cell changed
+     - `release sign-off <release.rst>`_
+   * - R46
+     - engine
+     - 4a7fcde's testbench on the layout of R44
+     - ``--only function,gatesim`` at -j 2 (with coverage and mutants): gate-level simulation 16 of
+       16, mutants 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `engine testbench <engine_bench.rst>`_
+   * - R47
+     - engine ECO
+     - as R46
+     - as R46, on ECO sources built again from the new bench (a first try read the old copy and
+       failed as R44): gate-level simulation 16 of 16, mutants 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `engine testbench <engine_bench.rst>`_

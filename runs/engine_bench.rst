@@ -340,7 +340,8 @@ fault was the bench's, not the design's: the Interface has the class tables load
 and the ``patterns``, ``limits``, ``workload`` and ``resets`` runs load them. The ``lru`` run now
 loads the class table after its reset (``tb/dpi_engine_tb.sv``, ``run_lru``), and ``eco/tb.patch``
 was written again with its hunks four lines lower, with no other change. With that bench, on the
-same layouts (``--only function,gatesim`` at ``-j 2``, with coverage and mutants run with them)::
+same layouts (``--only function,gatesim`` at ``-j 2``, with coverage and mutants run with them;
+runs R46 and R47)::
 
     base:  PASS  gatesim      16 of 16 items passed, 1047 s
            PASS  mutants      2 of 2 items passed, 1318 s

@@ -1,8 +1,24 @@
 Release sign-off
 ================
 
-``make signoff`` ran once from an empty build folder, in a new checkout of commit df65f32, and
-signed off both revisions at both levels. Its parts are runs R35 to R39 and the checks C5.
+Release 1.0 is commit df65f32. Its ``make signoff`` ran in two empty build folders, in new
+checkouts of that commit, on two machines:
+
+* In the first, it built every layout of both revisions (R35), signed off ``dpi_engine`` (R36),
+  ``dpi_engine_eco`` (R37) and ``dpi_cluster`` (R38), and the project's checks of both revisions
+  passed (C5). It was stopped before the ECO cluster's run R39, which could not end within the
+  working session.
+* The machine was then replaced, and the first build folder went with it. In the next session a
+  second empty build folder built every layout again (R42), each routed DEF and netlist the same,
+  byte for byte, as R35's. There the rules of ``make signoff``, called for the ECO cluster's
+  verdict, ran the ECO engine again (R43), since a cluster's run reads its own engine's report,
+  and then the ECO cluster (R45). The project's checks of both revisions passed again (C6),
+  beside R45.
+
+Every level of both revisions is thus signed off at df65f32 by a whole run of the sign-off command
+on the same layouts. The two parts did not run in one build folder, and ``make handoff`` writes its
+manifest only from the four passed reports of one folder, so the manifest of release 1.0 was not
+written (Hand-off below).
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +58,36 @@ signed off both revisions at both levels. Its parts are runs R35 to R39 and the 
      - 08:59
      - stopped after 1 min
      - -
-     - not run; resumes next
+     - not run
    * - C5
      - the project's checks of both revisions
      - 09:01
      - 13.8 and 14.0 min
-     -
+     - 2.8 GiB
+     - all pass, the failing twins fail
+   * - R42
+     - layouts of both revisions to GDS, second build folder
+     - 10:38
+     - 17.1 min
+     - 3.4 GiB
+     - built, DEFs and netlists equal to R35's
+   * - R43
+     - ``dpi_engine_eco``, whole, 7 cores
+     - 11:03
+     - 36.8 min
+     - 24.4 GiB
+     - SIGNOFF PASS, 29 checks
+   * - R45
+     - ``dpi_cluster_eco``, whole, 14 cores
+     - 11:40
+     - 167.5 min
+     - 30.6 GiB
+     - SIGNOFF PASS, 30 checks
+   * - C6
+     - the project's checks of both revisions, beside R45
+     - 11:46
+     - 9.8 and 9.5 min
+     - 2.8 GiB
      - all pass, the failing twins fail
 
 Peak memory is the largest sum of the proportional set sizes of a run's processes
@@ -220,9 +260,10 @@ clock), 12 (a bit of the recent-dispatch refusal), 29 (one bit of an engine's pi
 control logic, 91, 92 and 106 (``runs/testbench.rst``, Mutants; ``runs/eco.rst``).
 
 The ECO cluster's run R39 took the lock as R38 ended. ``make signoff`` was stopped a minute later,
-at 09:00, because a run of about 3.5 hours could not end before the session did. R39 runs when the
-same ``make signoff`` is started again in that checkout: R35 to R38 are then reused, since their
-inputs are unchanged.
+at 09:00, because a run of about 3.5 hours could not end before the session did. It was meant to
+resume in the same checkout with R35 to R38 reused, but the machine was replaced before the next
+session and the build folder was lost; the ECO cluster ran in a second build folder instead (R45,
+below).
 
 Project checks (C5)
 -------------------
@@ -257,3 +298,100 @@ every check.
      - pass (45.4%, 4.0% and 8.0%)
 
 The figures equal those of C4, on the same layouts.
+
+Second build folder (R42, R43, R45, C6)
+---------------------------------------
+
+The machine that held the first build folder was replaced before the next session. In that
+session a new checkout of df65f32 got an empty build folder, and ``make signoff-layouts``, the
+first step of ``make signoff``, built every layout of both revisions again in 17.1 minutes (R42,
+peak 3.4 GiB). Each routed DEF and netlist has the sha256 of the table under Layouts (R35).
+
+``make build/signoff/dpi_cluster_eco/verdict.txt``, which is the rule that ``make signoff`` runs
+for the ECO cluster, then ran the ECO engine (R43, 36.8 minutes on 7 cores, peak 24.4 GiB), since
+the cluster's power and levels checks read its engine's report, and the ECO cluster (R45)::
+
+  PASS  frozen       4 of 4 items passed, 138 s
+  PASS  mutants      2 of 2 items passed, 765 s
+  PASS  power        4 of 4 items passed, 2487 s
+  PASS  lvs          7 of 7 items passed, 3734 s
+  PASS  drc          3 of 3 items passed, 3760 s
+  PASS  slack        36 of 36 items passed, 4329 s
+  PASS  ir           2 of 2 items passed, 8410 s
+  PASS  routing      6 of 6 items passed, 10017 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS dpi_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  measure: dpi_cluster_eco took 167.5 min, peak 30.57 GiB
+
+R43 ended in SIGNOFF PASS with 29 checks and the figures of R37, to the digit: setup +28.3 ps,
+hold +9.4 ps, 36.21 mW, 27 of 30 and 19 of 20 mutants, 99.8% of lines and 99.3% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO cluster (R45)
+   * - frozen: ports, netlist, clock tree, logic
+     - 0 changes each; 0 cells added, removed or resized
+   * - setup at SS, ``func``
+     - +27.3 ps (+143.6 ps at TT)
+   * - hold at FF, TT and SS
+     - +9.0, +19.1 and +37.1 ps
+   * - ``shift`` setup at SS, hold at FF
+     - +297.9 ps, +9.0 ps
+   * - skew at the port registers, SS, ``clk`` and ``ring_clk``; clock slew at TT
+     - 11.8 ps (bar 45.5 ps) and 9.4 ps; 27.4 ps
+   * - IR drop, VDD and VSS
+     - 1.13% (7.94 mV) and 1.11% (bar 1.8%)
+   * - power, TT, workload
+     - 179.8 mW, each engine counted with the 36.21 mW of R43
+   * - routing, LVS
+     - 0 of 20,695 signal nets open, 0 shorts, 0 violations; 0 of 20,697 nets open in the GDS
+   * - DRC
+     - no marker outside the 13 rules that stock blocks break, in 490 of the die's 2,450 windows
+   * - coverage, lines and branches
+     - 99.7% and 99.3%
+   * - mutants, all and control
+     - 28 of 30 and 17 of 20
+   * - levels
+     - R43's report of ``dpi_engine_eco`` PASS
+
+The figures equal those of R34, which judged the same DEF. The survivors are 11 and 12 and, in
+control logic, 91, 92 and 106 (``runs/eco.rst``). The run took 40 minutes less than R38 (167.5
+against 207.2 minutes): its IR drop and routing checks, which use one core, ended 35 and 40
+minutes earlier. It ran on the replacement machine; the cause of the difference was not looked
+into.
+
+``make signoff`` runs the checks of both revisions after its sign-off runs. Here they ran as the
+same two ``make checks`` calls, by hand, beside R45 (C6, from 11:46: 9.8 minutes for the base
+revision and 9.5 for the ECO revision, 2.8 GiB each). Both ended with "checks on the final
+layouts: 0 not as expected", and every figure equals C5's: flat setup +14.7 and +15.1 ps, flat
+hold +12.5 and +10.3 ps on ``clk`` and +11.3 ps on ``ring_clk``, skew at the port registers 20.6
+and 20.8 ps at SS, engine utilization 45.4%, SLVT 4.0% in the engine and 8.0% in the cluster. Since
+commit 7d872fd, ``make signoff`` itself runs the checks beside the cluster runs.
+
+Time and memory from empty
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the parts measured in both folders, ``make signoff`` from an empty build folder takes 6.5 to
+8 hours on this machine: 17 to 20 minutes of layouts, 37 to 49 minutes for the two engine runs
+side by side, 168 to 207 minutes for each cluster run in turn, and the checks (about 20 minutes)
+beside a cluster run. With the times of the second folder it is 6.5 hours, over one working
+session's six. The six hours aimed at would need the two cluster runs side by side. A
+cluster run keeps two to five cores busy for most of its time, but the sign-off command's own
+process held 14 to 27 GiB from the run's first half hour to its end, and with its timing, IR drop
+and routing processes 15 to 34 GiB were in use on the machine (sampled every 30 seconds during
+R45, with C6 and two engine runs of ``--only function,gatesim`` at 2 cores beside it for its
+first 80 minutes), against 47 GiB; two do not fit.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the hand-off set and then its manifest, which ties each level's files to
+a report that passed on exactly those files. The GDS carries the date at which it was written, so
+a report holds only for the GDS of its own build folder. The first folder held the passed reports
+of ``dpi_engine``, ``dpi_engine_eco`` and ``dpi_cluster``, and wrote the files of the set, but not
+the manifest; the second holds those of ``dpi_engine_eco`` and ``dpi_cluster_eco``. The manifest of
+release 1.0 was therefore not written, and ``make handoff`` was not run in the second folder. It
+takes one ``make signoff`` whose four runs end in the same build folder.
