@@ -545,3 +545,26 @@ of each run gives its paths, diagnosis and the fix that followed.
      - -
      - -
      - `engine testbench <engine_bench.rst>`_
+   * - R48
+     - engine
+     - 7d872fd (layout as R44)
+     - make's rule for the engine's verdict: whole sign-off run with --record on 7 cores, SIGNOFF
+       PASS (28 checks), 38.0 min; the engine testbench as the design's bench, gate-level 16 of 16
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - as R36
+     - `release sign-off <release.rst>`_
+   * - R49
+     - engine ECO
+     - 7d872fd (layout as R44)
+     - as R48, beside it, for the ECO revision: SIGNOFF PASS (29 checks), 39.1 min
+     - +28.3
+     - 0
+     - +9.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - as R37
+     - `release sign-off <release.rst>`_

@@ -395,3 +395,56 @@ of ``dpi_engine``, ``dpi_engine_eco`` and ``dpi_cluster``, and wrote the files o
 the manifest; the second holds those of ``dpi_engine_eco`` and ``dpi_cluster_eco``. The manifest of
 release 1.0 was therefore not written, and ``make handoff`` was not run in the second folder. It
 takes one ``make signoff`` whose four runs end in the same build folder.
+
+After the release: engines on their own bench (R44, R48, R49)
+-------------------------------------------------------------
+
+Since commit 8c90cc5 the engine-level testbench is the bench of both engine design files
+(``runs/engine_bench.rst``, Release bars). The first whole run of the base engine on it, R44 at
+8f40e6e, failed gate-level simulation on the ``lru`` run, which used the class table without
+loading it (``runs/engine_bench.rst``, Gate-level simulation). Commit 4a7fcde loads it. At commit
+7d872fd, on layouts built from empty in that session with the DEFs of R42, make's rules for the two
+engine verdicts ran both engines whole and side by side on 7 cores each::
+
+  PASS  gatesim      16 of 16 items passed, 1780 s
+  PASS  mutants      2 of 2 items passed, 2262 s
+  SIGNOFF PASS dpi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  measure: dpi_engine took 38.0 min, peak 20.05 GiB
+
+  PASS  gatesim      16 of 16 items passed, 2114 s
+  PASS  mutants      2 of 2 items passed, 2330 s
+  SIGNOFF PASS dpi_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  measure: dpi_engine_eco took 39.1 min, peak 22.48 GiB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (R48)
+     - ECO (R49)
+   * - bench runs, gate-level runs (each from three random starts and all ones)
+     - 8 of 8; 16 of 16
+     - 8 of 8; 16 of 16
+   * - mutants, all and control, by the design file's bench alone
+     - 27 of 30 and 19 of 20
+     - 27 of 30 and 19 of 20
+   * - coverage, lines and branches
+     - 99.5% and 98.3%
+     - 99.8% and 99.0%
+   * - power, TT, ``workload`` run
+     - 36.63 mW
+     - 36.64 mW
+   * - IR drop, VDD and VSS
+     - 0.49% and 0.51%
+     - 0.49% and 0.51%
+   * - engine duty
+     - 100%
+     - 100%
+
+Timing, layout and the other checks give the figures of R36 and R37, since the layouts are the
+same. No extra bench is left, so the release bars' rule that only the design file's bench counts
+no longer lowers the mutant figures. Power comes from the new ``workload`` run's activity and is
+0.42 mW above the 36.21 mW that the cluster testbench's activity gave. The clusters' power and
+levels checks read these reports, so both clusters have to be signed off again at this commit
+before it can be a release; that was not done in this session, as two cluster runs take about 5.6
+hours in turn.

@@ -34,9 +34,8 @@ dpi_cluster_eco,synth_cells,9055
 dpi_cluster_eco,timed_endpoints,14412
 dpi_cluster_eco,wire_length_um,714752
 dpi_engine,bench_engine_duty_pct,100
-dpi_engine,bench_max_latency_cycles,12
-dpi_engine,bench_workload_end_ns,4848.6
-dpi_engine,bench_workload_start_ns,2987
+dpi_engine,bench_workload_end_ns,3887.8
+dpi_engine,bench_workload_start_ns,2038
 dpi_engine,cell_area_um2,7295.98
 dpi_engine,core_area_um2,26244
 dpi_engine,die_area_um2,26948.5
@@ -45,15 +44,14 @@ dpi_engine,exceptions,22
 dpi_engine,hold_slack_ns,0.009901
 dpi_engine,max_delays_ns,0.909
 dpi_engine,period_ns,0.909
-dpi_engine,power_mw,36.2066
+dpi_engine,power_mw,36.6328
 dpi_engine,setup_slack_ns,0.032092
 dpi_engine,synth_cells,45055
 dpi_engine,timed_endpoints,28350
 dpi_engine,wire_length_um,489966
 dpi_engine_eco,bench_engine_duty_pct,100
-dpi_engine_eco,bench_max_latency_cycles,12
-dpi_engine_eco,bench_workload_end_ns,4848.6
-dpi_engine_eco,bench_workload_start_ns,2987
+dpi_engine_eco,bench_workload_end_ns,3887.8
+dpi_engine_eco,bench_workload_start_ns,2038
 dpi_engine_eco,cell_area_um2,7314.44
 dpi_engine_eco,core_area_um2,26244
 dpi_engine_eco,die_area_um2,26948.5
@@ -62,7 +60,7 @@ dpi_engine_eco,exceptions,22
 dpi_engine_eco,hold_slack_ns,0.009421
 dpi_engine_eco,max_delays_ns,0.909
 dpi_engine_eco,period_ns,0.909
-dpi_engine_eco,power_mw,36.2118
+dpi_engine_eco,power_mw,36.6387
 dpi_engine_eco,setup_slack_ns,0.028269
 dpi_engine_eco,synth_cells,45074
 dpi_engine_eco,timed_endpoints,28350
