@@ -568,3 +568,15 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 58 of 289 windows, LVS clean
      - as R37
      - `release sign-off <release.rst>`_
+   * - R50
+     - engine
+     - df65f32 (layout R42)
+     - make's rule for the engine's verdict in the second release folder: whole sign-off run with
+       --record on 7 cores, SIGNOFF PASS (28 checks), 32.3 min
+     - +32.1
+     - 0
+     - +9.9 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - as R36
+     - `release sign-off <release.rst>`_

@@ -83,6 +83,12 @@ written (Hand-off below).
      - 167.5 min
      - 30.6 GiB
      - SIGNOFF PASS, 30 checks
+   * - R50
+     - ``dpi_engine``, whole, 7 cores, second build folder
+     - 15:37
+     - 32.3 min
+     - 16.6 GiB
+     - SIGNOFF PASS, 28 checks
    * - C6
      - the project's checks of both revisions, beside R45
      - 11:46
@@ -395,6 +401,12 @@ of ``dpi_engine``, ``dpi_engine_eco`` and ``dpi_cluster``, and wrote the files o
 the manifest; the second holds those of ``dpi_engine_eco`` and ``dpi_cluster_eco``. The manifest of
 release 1.0 was therefore not written, and ``make handoff`` was not run in the second folder. It
 takes one ``make signoff`` whose four runs end in the same build folder.
+
+At the end of the session the base engine was run again in the second folder by make's rule for
+its verdict (R50, 15:37, 32.3 minutes on 7 cores, peak 16.6 GiB): SIGNOFF PASS with 28 checks and
+the figures of R36 (setup +32.1 ps, hold +9.9 ps, 36.21 mW, 27 of 30 and 19 of 20 mutants). That
+folder now holds three of the four passed reports. If it is kept, the base cluster's run (about
+three hours) and ``make handoff`` complete the manifest of release 1.0 there.
 
 After the release: engines on their own bench (R44, R48, R49)
 -------------------------------------------------------------
