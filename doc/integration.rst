@@ -207,7 +207,8 @@ brought up in this order:
 #. Load the class tables, matchers and trackers over the ring (section Ring programming).
 #. Start the traffic.
 
-The two releases may come in either order, but every ring command returns at once with the error bit set while the core is in reset.
+The two releases may come in either order, but while the core is in reset every ring command returns at once with the error bit
+set, except a read of status register 0, which the node answers from its own count.
 A later core reset alone makes ``pl_ready`` and ``hit_valid`` fall on the third rising edge of ``clk`` after ``rst_n`` falls (the
 fourth if it falls inside the synchronizer's setup window), and transfers on the edges before complete normally. It clears the
 matchers and trackers, so they must be loaded again, while the class tables keep their contents. A ring reset alone loses only a
@@ -253,8 +254,9 @@ off. A full load writes, through node 7 so that every engine takes the same cont
 #. the trackers (space 2), one word for each of the 16 rules.
 
 Before traffic starts the order within the load is free. While traffic runs, each write takes effect on its own between two lane
-groups, so a rule is changed by writing its tracker's limit to 0, then the matchers, then the tracker again, to avoid hits from a
-half-written pattern. A class table write can be made during traffic.
+groups. A rule is changed by writing its tracker's limit to 0, then the matchers, then the tracker again. The limit of 0 stops
+reports during the change, but a tracker that an A armed before or during the change can still pair it with a B of the new pattern
+within the new limit. A flow is free of the old pattern after its next close. A class table write can be made during traffic.
 
 The host must keep to the spacing in the Interface, section Configuration ring, under Command spacing: the data word within
 4 ring cycles of its header, and each command at least 16 ring cycles after the header of the one before, or 40 after a write to

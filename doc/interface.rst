@@ -25,7 +25,7 @@ Clocks and resets
      - ring reset, active low, asynchronous at the pin. Taken the same way on ``ring_clk``, so it must stay low for at least two
        rising edges of ``ring_clk``.
 
-Scan shift runs both clocks at 10 ns with ``scan_en`` high.
+Scan shift runs both clocks at 10 ns with ``scan_en`` high. ``ring_clk`` may stop outside its reset while no command is in flight.
 
 Core reset alone
    Clears the flow table, slot map, open-packet table, beat and hit queues, engine contexts (every slot reads as the empty context),
@@ -36,12 +36,14 @@ Core reset alone
    those edges is lost, and a hit taken on them is a hit of the traffic before the reset. ``pl_ready`` rises again after the 259th
    rising edge after ``rst_n`` rises: three cycles for the synchronizer and the port stage, and 256 while the flow table and slot map
    are written. Ring commands addressed to any node complete at once with the error bit set and write nothing while the core is in
-   reset. The ring keeps running. A write whose handshake with the core meets a core reset is answered with done or error, and
+   reset, except a read of status register 0, which the node answers from its own count. The ring keeps running. A write whose
+   handshake with the core meets a core reset is answered with done or error, and
    the register then reads as the written value or as its reset value, never as an older one. After power-up the ports are undefined until edge 3 of the first reset, and what they show on
    those edges is no transfer.
 
 Ring reset alone
    Clears the ring nodes' framing and handshake state. A command held in a node when the reset falls is lost and never applied in part.
+   On the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, a reply can leave as a header without its data word.
    Held command data is not reset. Patterns, limits, class tables and traffic are not affected. Ring words that arrive before the
    third rising edge of ``ring_clk`` after ``ring_rst_n`` rises are ignored.
 
@@ -84,8 +86,8 @@ Payload port
      - 1
      - read only with ``pl_eop``: the flow ends after this packet
 
-A packet is opened by its start-of-packet beat and closed by its end-of-packet beat. A taken beat is dropped, and counted in the
-cluster's status register 1, when it breaks one of these rules:
+An offered beat holds, with ``pl_valid``, until it is taken. A packet is opened by its start-of-packet beat and closed by its
+end-of-packet beat. A taken beat is dropped, and counted in the cluster's status register 1, when it breaks one of these rules:
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +103,8 @@ cluster's status register 1, when it breaks one of these rules:
    * - ``pl_bytes`` is below 15 on a beat without ``pl_eop``
      - that beat (its packet stays open)
 
-Every dropped beat is still acknowledged by ``pl_ready``. A close on a flow makes its next byte start from the empty context,
-so its byte offsets restart at 0 and no match spans the close.
+A dropped start of packet opens no packet. Every dropped beat is still acknowledged by ``pl_ready``. A close on a flow makes its
+next byte start from the empty context, so its byte offsets restart at 0 and no match spans the close.
 
 Hit port
 --------
@@ -238,12 +240,13 @@ A command is a header followed by one data word, the next valid word after the h
    * - 15:0
      - address within the space
 
-A node passes words that are not for it to its output two ``ring_clk`` cycles later, unchanged. It takes a command for itself off the
-ring, carries it out through a request/acknowledge handshake with the core, and then sends the header, with done or error set,
-and the data word, which on a read carries the value read. The error bit is set, and nothing written, for an address outside the
-space, a write to a read-only register, a read sent to node 7, or any command while the core is in reset. The data word of a reply
-with the error bit set carries no value: it may be zero or the word that was sent. Done and error are ORed into the header, so a
-write to node 7 returns done from the engines that took it.
+A node passes words that are not for it to its output two ``ring_clk`` cycles later, unchanged. A word for no node leaves
+``ring_out_`` 11 ``ring_clk`` cycles after it enters ``ring_in_``. A node takes a command for itself off the ring, carries it out
+through a request/acknowledge handshake with the core, and then sends the header, with done or error set, and the data word, which
+on a read carries the value read and on a write the word that was sent. The error bit is set, and nothing written, for an address
+outside the space, a write to a read-only register, a read sent to node 7, or any command while the core is in reset, except a read
+of status register 0, which the node answers from its own count. The data word of a reply with the error bit set is the word that
+was sent. Done and error are ORed into the header, so a write to node 7 returns done from the engines that took it.
 
 A node that is still busy with its last command when another command for it arrives drops the new command, returns nothing for it,
 and counts it in its status register 0. A header that is not followed by its data word before the next header is dropped the same way.
@@ -311,9 +314,9 @@ Command spacing
      - payload beats dropped by the packet rules (read only, saturating)
      - 0 at core reset
 
-Unused register bits read as zero. A write to space 1 or 2 takes effect between two lane groups. Groups that reach the matchers
-or trackers after the write cycle use the new value. The class tables are loaded by the host after ``rst_n`` rises, before traffic
-uses the byte values concerned.
+Unused register bits read as zero. A write to space 1 or 2 takes effect between two lane groups, for every field of the register
+at once. Earlier groups use the old value of the whole register and later groups the new value. The class tables are loaded by
+the host after ``rst_n`` rises, before traffic uses the byte values concerned.
 
 Scan
 ----
@@ -410,7 +413,8 @@ Swap commands
    since reset) to the least recently used one. The cluster refuses a victim whose slot holds an open packet, a start-of-packet
    lookup in flight, or a beat in the dispatch register or sent in the last two cycles: it sends command 1 for that slot and then
    command 0 again. Command 1 also takes away an empty slot's preference until the engine next holds a beat for it, so a
-   refused empty slot is not named again at once. Command 2 evicts the slot: once its context macros are free the engine sends the slot's context on ``ctx_out_``.
+   refused empty slot is not named again at once. Command 1 for a slot that has a beat, a context write or a hit in the engine at
+   that moment leaves its preference as it is. Command 2 evicts the slot: once its context macros are free the engine sends the slot's context on ``ctx_out_``.
    The cluster answers, at any later cycle, with the new context on ``ctx_in_``. Until both halves are written the engine issues no
    lane group that changes flow, and groups of the flow in progress go on. One command 2 is outstanding at a time in each engine.
    The cluster starts serving a miss only when none of the missing flow's hits waits in its hit buffers, because the flow may be

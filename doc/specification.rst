@@ -226,7 +226,7 @@ that is not yet written, or a hit in ``hit_queue``. ``slot_lru`` never names a p
 used since reset, or closed) before the least recently used unpinned one, and equal ranks go to the lower slot number. A
 start-of-packet beat for the slot and a command 1 or 2 make it the most recently used. The empty mark clears at the slot's first
 save or fill. A command 1 also takes away an empty slot's preference until the
-engine next holds a beat for it.
+engine next holds a beat for it. A slot that is pinned when command 1 arrives keeps its preference.
 
 Swap protocol
 -------------
@@ -259,7 +259,7 @@ packet was taken and with the first victim accepted.
    * - 5
      - the victim is checked and accepted, and the slot map read of S is issued
    * - 6
-     - the victim flow V is known, and ``pl_ready`` is held low for the flow table write
+     - the victim flow V is known
    * - 7
      - N and V are marked busy
    * - 8 to 10
@@ -269,7 +269,8 @@ packet was taken and with the first victim accepted.
    * - 14 to 16
      - the staging register fills S over ``ctx_in``, half 0 then half 1
    * - 16
-     - the flow table (N resident in S, V spilled to N's old entry) and the slot map are written, with ``pl_ready`` held low
+     - the flow table (N resident in S, V spilled to N's old entry) and the slot map are written, while N's start of packet
+       holds the input register
    * - 17
      - the start of packet of N repeats its flow table read
    * - 18
@@ -281,8 +282,9 @@ command 0, which is 4 cycles.
 The cluster refuses a victim whose slot holds an open packet, is named by a lookup in flight, or has a beat in the dispatch
 register or sent in the two cycles before. It then sends command 1 for the slot and command 0 again. A start of
 packet whose flow matches a lookup in flight or either flow of the swap waits and repeats its flow table read once the swap's
-table write has landed. The flow table has one port. The swap's writes hold ``pl_ready`` low in the cycle that ends with the write, and a
-repeated read yields to both a write and a newly taken start of packet. The slot map and both halves of the spill store are read
+table write has landed. The flow table has one port. The swap's writes never meet a new lookup, because the missing start of
+packet holds the input register, and ``pl_ready`` falls only when the skid register is full. A repeated read yields to both a
+write and a newly taken start of packet. The slot map and both halves of the spill store are read
 and written only by ``swap_control``.
 
 Changes found by the models
