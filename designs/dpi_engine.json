@@ -40,7 +40,11 @@
       "+test=limits",
       "+test=ring_node",
       "+test=drop_count",
-      "+test=resets"
+      "+test=resets",
+      "+test=victim_answer",
+      "+test=tracker_writes",
+      "+test=ring_resets",
+      "+test=reply_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -328,7 +328,9 @@ are stitched. Scan flops invert, so a chain of *n* flops returns its input inver
 Engine partition ports
 ----------------------
 
-Every engine port is driven by a flop or drives a flop, with only buffers between. The cluster ties ``engine_id`` to the engine's number.
+Every engine port is driven by a flop or drives a flop, with only buffers between. The exceptions are ``in_valid`` and
+``in_slot``, which also reach the check of command 0's answer, so that the answer never names the slot of a beat taken on its
+own edge. The cluster ties ``engine_id`` to the engine's number.
 
 .. list-table::
    :header-rows: 1

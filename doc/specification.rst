@@ -348,12 +348,15 @@ first.
   and counts a command 1 of the cycle before as already made for the refused slot. The age step that the same command 1 gives the
   other slots is counted only after that answer, so with saturated ages the next victim can differ from a strict least recently
   used order. After reset slot k has age k, so an idle engine names slot 63 first,
-  which lets a test aim at a known victim.
+  which lets a test aim at a known victim. A beat for the slot that the search would name, taken on the edge of the command or
+  the next, delays the answer by one or two cycles, until the search has seen its pin, and the answer then names another slot.
 * An engine with no group to issue keeps its open run in the window and tracker flops, and that slot stays pinned until the
   next flow change in the engine. The models write the open run back at once instead, which pins a slot for less time than the
   RTL does, so the RTL names a subset of the victims that the models allow.
-* The two busy marks are written in two cycles, N's first, and so are the two final entries. The models write each pair in one
-  cycle. The payload stream is held throughout, so no lookup can fall between the two writes.
+* The two busy marks are written in two cycles, N's first. V's final entry is written in the first fill cycle, once both evicted
+  halves are in the spill store, and N's with the slot map after the fill. The models write each pair in one cycle. The payload
+  stream is held throughout, so no lookup can fall between the two writes.
+* The engine takes command 2 when it arrives if no flow change is in flight, and its hold on flow changes starts in that cycle.
 
 Model results
 ~~~~~~~~~~~~~
@@ -619,6 +622,9 @@ The self-checking testbench of the cluster is written from the specification by 
 every hit against the model's list. Its twelve runs are ``workload``, ``latency``, ``interleave``, ``hit_burst``, ``swaps``,
 ``ring``, ``resets``, ``protocol``, ``trackers``, ``matchers`` and ``random`` with two seeds. The engine partition is signed off
 with the engine-level testbench, which drives one engine through its ports and checks every hit, victim and evicted context against
-a reference inside the testbench. Its eight runs are ``workload``, ``victims``, ``lru``, ``patterns``, ``limits``, ``ring_node``,
-``drop_count`` and ``resets``, and its ``workload`` run measures ``engine_duty_pct`` on back-to-back 64-byte payloads. The swap
+a reference inside the testbench. Its twelve runs are ``workload``, ``victims``, ``lru``, ``patterns``, ``limits``, ``ring_node``,
+``drop_count``, ``resets``, ``victim_answer``, ``tracker_writes``, ``ring_resets`` and ``reply_hold``, and its ``workload`` run
+measures ``engine_duty_pct`` on back-to-back 64-byte payloads. The sign-off command's bench may not reach inside the design, so
+``make checks`` also runs ``reply_hold`` around the RTL with ``ENGINE_PROBES`` defined, which checks that the ring node holds its
+reply from the rise of the acknowledge until the request is seen to fall. The swap
 protocol models are in ``models/`` and run with ``make model``, outside CI.

@@ -9,7 +9,7 @@
  
    input  logic              swap_request,
    input  logic [5:0]        swap_slot,
-@@ -233,26 +235,16 @@
+@@ -236,26 +238,16 @@
      end
    end
  
@@ -38,7 +38,7 @@
      if (!rst_n) begin
        pending <= 1'b0;
      end else if (e3_save) begin
-@@ -270,6 +262,7 @@
+@@ -273,6 +265,7 @@
  
    assign restore_select = e3_change;
    assign restore_state  = staging;

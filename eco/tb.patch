@@ -1,6 +1,6 @@
 --- a/tb/dpi_cluster_tb.sv
 +++ b/tb/dpi_cluster_tb.sv
-@@ -114,6 +114,8 @@
+@@ -117,6 +117,8 @@
    logic [127:0] expected [HIT_DEPTH];
    string test_name;
    string case_base;
@@ -9,7 +9,7 @@
    int seed;
    longint watchdog;
  
-@@ -128,6 +130,10 @@
+@@ -131,6 +133,10 @@
    longint max_latency;
    bit latency_seen;
  
@@ -20,7 +20,7 @@
    // beats
    longint accept_cycle [BEAT_DEPTH];
    logic [3:0] beat_set [BEAT_DEPTH];
-@@ -246,16 +252,31 @@
+@@ -250,16 +256,31 @@
  
    task automatic load_case();
      int last_flow;
@@ -55,7 +55,7 @@
        finish_run();
      end
      watchdog = longint'(stim[0][31:0]);
-@@ -276,6 +297,19 @@
+@@ -280,6 +301,19 @@
        end
        flow_end[flow] = i + 1;
      end
@@ -75,7 +75,7 @@
    endtask
  
    task automatic skip_epoch();
-@@ -769,6 +803,7 @@
+@@ -842,6 +876,7 @@
      drive_idle();
      repeat (RESET_OPEN_EDGES - 1) @(posedge clk);
      epoch++;
@@ -83,7 +83,7 @@
      skip_epoch();
      @(negedge clk);
    endtask
-@@ -776,6 +811,7 @@
+@@ -849,6 +884,7 @@
    initial begin : sequencer
      logic [255:0] op;
      int index;
@@ -91,7 +91,7 @@
      errors = 0;
      edge_faults = 0;
      finished = 1'b0;
-@@ -808,13 +844,15 @@
+@@ -881,13 +917,15 @@
      end
      if ($value$plusargs("seed=%d", seed)) begin
        case_base = $sformatf("tests/cases/%s_s%0d", test_name, seed);
@@ -108,7 +108,7 @@
  
      // power-up reset of both domains
      repeat (8) @(negedge clk);
-@@ -840,7 +878,12 @@
+@@ -913,7 +951,12 @@
            wait_until_ring_idle();
          end
          OP_DRAIN: begin
@@ -124,7 +124,7 @@
            ready_mode = op[1:0];
 --- a/tb/dpi_engine_tb.sv
 +++ b/tb/dpi_engine_tb.sv
-@@ -288,7 +288,10 @@
+@@ -289,7 +289,10 @@
          state++;
        end
        if (match_b && state >= 1 && state <= tracker_limit[t] && state != DISARMED) begin
@@ -136,7 +136,7 @@
          state = DISARMED;
        end
        if (match_a) begin
-@@ -926,16 +929,24 @@
+@@ -928,16 +931,24 @@
      drain();
    endtask
  
@@ -164,7 +164,7 @@
      for (int b = 0; b < groups_before; b++) begin
        send_beat(other, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
      end
-@@ -1105,23 +1116,29 @@
+@@ -1107,23 +1118,29 @@
  
    // pattern runs
  
@@ -200,7 +200,7 @@
      drain();
    endtask
  
-@@ -1137,7 +1154,7 @@
+@@ -1139,7 +1156,7 @@
    endfunction
  
    // a pattern for every matcher, then every matcher's pattern in each lane position, whole and
@@ -209,7 +209,7 @@
    task automatic pattern_scan(input int slot, input int first_matcher, input int always_matcher,
                                input bit full_length, input bit rewrite_low);
      logic [7:0] bytes [$];
-@@ -1157,7 +1174,6 @@
+@@ -1159,7 +1176,6 @@
      for (int t = 0; t < tracker_total; t++) begin
        set_tracker(t, 1, always_matcher, first_matcher + t);
      end
@@ -217,7 +217,7 @@
      for (int t = 0; t < tracker_total; t++) begin
        int m;
        m = first_matcher + t;
-@@ -1165,18 +1181,19 @@
+@@ -1167,18 +1183,19 @@
          length = pattern_length[m];
          for (int broken = -1; broken < length; broken++) begin
            for (int align = 0; align < 4; align++) begin
@@ -239,7 +239,7 @@
      drain();
    endtask
  
-@@ -1247,11 +1264,12 @@
+@@ -1249,11 +1266,12 @@
  
    // tracker runs
  
@@ -253,7 +253,7 @@
          while (bytes.size() % 4 != align) begin
            bytes.push_back(8'h00);
          end
-@@ -1263,9 +1281,9 @@
+@@ -1265,9 +1283,9 @@
          repeat (6) begin
            bytes.push_back(8'h00);
          end
@@ -264,7 +264,7 @@
      drain();
    endtask
  
-@@ -1314,17 +1332,20 @@
+@@ -1316,17 +1334,20 @@
        distance_trials(11 + round, distances);
      end
  
@@ -292,7 +292,7 @@
      drain();
  
      // the longest limits, and the saturation of a tracker that never sees B
-@@ -1339,6 +1360,8 @@
+@@ -1341,6 +1362,8 @@
        bytes.push_back(8'h00);
      end
      bytes.push_back(8'h02);
@@ -301,7 +301,7 @@
      bytes.push_back(8'h01);
      repeat (32767) begin
        bytes.push_back(8'h00);
-@@ -1346,6 +1369,111 @@
+@@ -1348,6 +1371,111 @@
      bytes.push_back(8'h02);
      send_stream(15, bytes, 1'b1);
      drain();

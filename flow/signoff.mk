@@ -27,7 +27,7 @@ CLUSTER_SPEF = $(CLUSTER_BUILD)/results/asap7/dpi_cluster/$(CHECK_REVISION)/6_fi
 # A result file exists only while its check passes. Each one that must fail
 # keeps the output of the failing run instead. The checks take the layouts as
 # they are built, so no rule here depends on them, and a missing one fails.
-CHECK_RESULTS := scan_engine scan_cluster four_state_engine four_state_cluster \
+CHECK_RESULTS := scan_engine scan_cluster four_state_engine four_state_cluster reply_hold \
   utilization_engine utilization_cluster cell_mix_engine cell_mix_cluster m7_reservation cluster_floorplan \
   engine_floorplan port_skew_slow port_skew_fast \
   flat_func_slow flat_func_fast flat_shift_slow flat_shift_fast
@@ -100,6 +100,20 @@ $(CHECKS)/four_state_cluster.txt: $(call FOUR_STATE_FILES,dpi_cluster)
 	$(call four_state,four_state_cluster,0,dpi_cluster,) || (tail -30 $(CHECKS)/four_state_cluster/sim.log; exit 1)
 	grep -q '^FOUR STATE PASS$$' $(CHECKS)/four_state_cluster/sim.log
 	grep -v warning $(CHECKS)/four_state_cluster/sim.log > $@
+
+# The engine testbench's reply_hold run around the RTL, built with its probes of the ring node,
+# which the sign-off command's bench may not have: the node's reply to the ring side must hold
+# from the acknowledge until the request falls, through a core reset too.
+REPLY_HOLD_FILES = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT)/designs/dpi_engine$(CHECK_DESIGN_SUFFIX).json"))["files"]))')) \
+  $(wildcard $(PROJECT)/sim/*.sv) $(if $(CHECK_DESIGN_SUFFIX),$(BUILD)/eco/src,$(PROJECT))/tb/dpi_engine_tb.sv
+
+$(CHECKS)/reply_hold.txt: $(REPLY_HOLD_FILES)
+	$(need_simulator)
+	rm -rf $(CHECKS)/reply_hold && mkdir -p $(CHECKS)/reply_hold
+	printf '%s\n' -D ENGINE_PROBES --timescale 1ns/1ps $(REPLY_HOLD_FILES) > $(CHECKS)/reply_hold/files.f
+	$(call simulate,$(CHECKS)/reply_hold,files.f,dpi_engine_tb,sim.log,+test=reply_hold) || (tail -30 $(CHECKS)/reply_hold/sim.log; exit 1)
+	grep -q '^BENCH PASS$$' $(CHECKS)/reply_hold/sim.log
+	grep -v warning $(CHECKS)/reply_hold/sim.log > $@
 
 # with the resets never asserted the outputs stay unknown, which must fail
 $(CHECKS)/four_state_no_reset.txt: $(call FOUR_STATE_FILES,dpi_cluster)

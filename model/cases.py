@@ -32,6 +32,7 @@ OP_CORE_RESET = 0x09
 OP_CORE_RELEASE = 0x0A
 OP_DUTY = 0x0B
 OP_MARK = 0x0C
+OP_PACE = 0x0D
 OP_END = 0x0F
 
 READY_ALWAYS = 0
@@ -53,6 +54,12 @@ SPACING = 16
 SPACING_BROADCAST = 40
 TIMED_GAP = 20
 SWAP_GAP = 50
+
+# A missing start of packet enters the dispatch register 18 cycles after it was taken, 17 later
+# than a resident one, and each refused victim adds 4 cycles.
+SWAP_HOLD = 18
+SWAP_DELAY = SWAP_HOLD - 1
+REFUSAL_DELAY = 4
 
 
 class Word:
@@ -131,14 +138,17 @@ class Case:
                     or self.since_miss < SWAP_GAP or self.hits_held
                     or self.last_beat_hits > 4 or len(groups) != len(set(groups))):
                 raise dm.ModelError(f"{self.name}: beat {beat_index} is not uncontended")
+        swap = 0
         if self.model.last_miss:
             self.since_miss = 0
+            if timed:
+                swap = SWAP_DELAY + REFUSAL_DELAY * self.model.refusals
         for hit in hits:
             self.add_hit(hit.flow, hit.rule, hit.offset, hit.offset, beat_index, hit.lane,
-                         timed, engine)
+                         timed, engine, swap=swap)
         for hit in eco_hits:
             self.add_hit(hit.flow, hit.rule, hit.offset, hit.offset, beat_index, hit.lane,
-                         timed, engine, eco=True)
+                         timed, engine, eco=True, swap=swap)
         if measure:
             self.measure.setdefault(measure, []).append((flow, dm.lane_groups(count), close and eop))
         self.idle_cycles = 0
@@ -155,12 +165,13 @@ class Case:
                               gap if index == 0 else 0, measure, timed)
         return hits
 
-    def add_hit(self, flow, rule, low, high, beat_index, lane, timed=False, engine=None, eco=False):
+    def add_hit(self, flow, rule, low, high, beat_index, lane, timed=False, engine=None, eco=False,
+                swap=0):
         hits = self.eco_hits if eco else self.hits
         hits.append({
             "flow": flow, "rule": rule, "low": low, "high": high, "beat": beat_index,
             "lane": lane, "timed": timed, "ordered": engine is not None,
-            "engine": engine or 0, "epoch": self.epoch, "sequence": len(hits),
+            "engine": engine or 0, "epoch": self.epoch, "sequence": len(hits), "swap": swap,
         })
         if not eco:
             self.epoch_hits += 1
@@ -299,16 +310,24 @@ class Case:
             if model:
                 model.ring_command(word, data)
 
-    def core_reset(self, flow=None, data=None, before_ps=100, busy=False):
+    def core_reset(self, flow=None, data=None, before_ps=100, busy=False, hold=0, after_header=None):
         """Asserts rst_n `before_ps` before an edge, offering a beat that the reset must clear.
 
-        With `busy`, pl_ready and hit_valid must both be high as rst_n falls.
+        With `busy`, pl_ready and hit_valid must both be high as rst_n falls. With `hold`, rst_n
+        rises after that many rising edges of clk, and no release follows. With `after_header`, a
+        pair of ring cycles and core cycles, it falls that long after the header of the last ring
+        command was taken.
         """
         if self.ring_pending:
             raise dm.ModelError(f"{self.name}: core reset with a ring command in flight")
         if not 1 <= before_ps < 909:
             raise ValueError("rst_n falls inside one period of clk")
-        word = Word(OP_CORE_RESET).put(208, 16, before_ps).put(201, 1, busy)
+        if hold and not 2 <= hold <= 255:
+            raise ValueError("rst_n stays low for at least two rising edges of clk")
+        word = Word(OP_CORE_RESET).put(208, 16, before_ps).put(201, 1, busy).put(224, 8, hold)
+        if after_header is not None:
+            ring_cycles, core_cycles = after_header
+            word.put(202, 1, 1).put(232, 8, ring_cycles).put(240, 8, core_cycles)
         if flow is not None:
             data = list(data) + [IDLE] * (16 - len(data))
             beat_fields(word, flow, data, 16, True, False, False)
@@ -317,7 +336,7 @@ class Case:
         for model in (self.model, self.eco):
             if model:
                 model.core_reset()
-                model.core_in_reset = True
+                model.core_in_reset = not hold
         self.epoch += 1
         self.epoch_hits = 0
         self.since_miss = 1000
@@ -356,6 +375,16 @@ class Case:
         self.words.append(word)
         return bound
 
+    def pace(self, measure, cycles, warm_up=4):
+        """Bounds a measurement set's window at `cycles` for each beat after the warm-up beat."""
+        beats = len(self.measure[measure])
+        if beats <= warm_up + 1:
+            raise dm.ModelError(f"{self.name}: measurement set {measure} has too few beats")
+        bound = cycles * (beats - warm_up - 1)
+        word = Word(OP_PACE).put(0, 4, measure).put(16, 32, bound).put(48, 8, warm_up)
+        self.words.append(word)
+        return bound
+
     def end(self):
         self.words.append(Word(OP_END))
 
@@ -379,7 +408,7 @@ class Case:
                 value = (1 << 127) | hit["flow"] | (hit["rule"] << 9) | (hit["low"] << 16)
                 value |= (hit["high"] << 48) | (hit["beat"] << 80) | (hit["lane"] << 96)
                 value |= (int(hit["timed"]) << 100) | (int(hit["ordered"]) << 101)
-                value |= (hit["engine"] << 102) | (hit["epoch"] << 104)
+                value |= (hit["engine"] << 102) | (hit["epoch"] << 104) | (hit["swap"] << 112)
                 out.write(f"{value:032x}\n")
         return len(self.words), len(hits)
 
@@ -455,6 +484,42 @@ def latency(eco=False):
             case.beat(flow, place(9 + engine, {7: pairs[2][0], 8: pairs[2][1]}), False, True,
                       gap=TIMED_GAP, timed=True)
         case.drain()
+
+    # Misses whose first victim is accepted. Every engine has all its credits, so the cluster
+    # asks engine 0.
+    case.wait(SWAP_GAP)
+    for flow in (7, 8, 9):
+        case.announce_miss(0)
+        case.packet(flow, [a, b], gap=TIMED_GAP, timed=True)
+        assert case.model.refusals == 0
+        case.wait(SWAP_GAP)
+
+    # Slots of engine 0 open a packet and then become the least recently used ones, so the
+    # engine names them first and the cluster refuses each of them.
+    incoming = iter(range(10, 16))
+    for refused in (1, 2, 1):
+        flows = case.model.engine_flows(0)
+        opened = [flows[slot] for slot in range(20, 20 + refused)]
+        for flow in opened:
+            case.beat(flow, filler(16), True, False)
+        for flow in flows:
+            if flow not in opened:
+                case.packet(flow, [IDLE])
+        case.wait(40)
+        case.announce_miss(0)
+        case.packet(next(incoming), [a, b], gap=TIMED_GAP, timed=True)
+        assert case.model.refusals == refused
+        case.wait(SWAP_GAP)
+        for flow in opened:
+            case.beat(flow, [IDLE], False, True)
+        case.wait(SWAP_GAP)
+    case.drain()
+
+    # one-beat packets that all miss, back to back
+    for flow in range(16, 96):
+        case.beat(flow, [a, b], True, True, measure=1)
+    case.pace(1, SWAP_HOLD + 1, warm_up=8)
+    case.drain()
     case.end()
     return case
 
@@ -1125,7 +1190,7 @@ def ring(eco=False):
 
 
 def resets(eco=False):
-    case = Case("resets", 60000, eco)
+    case = Case("resets", 200000, eco)
     a, b = 0x61, 0x62
     patterns = dict(matchers={0: [0], 1: [1]}, trackers={0: (8, 0, 1), 5: (3, 0, 0)})
     case.configure(classes={IDLE: 0, a: 1, b: 2}, **patterns)
@@ -1239,6 +1304,39 @@ def resets(eco=False):
         case.wait_ring()
         case.write(1, dm.SPACE_MATCHER, 2 * 9, 0, apply=False)
         case.wait_ring()
+
+    # A write to every engine meets a short core reset at each clk cycle of the first ring cycles
+    # after its header. The command before it leaves its word in the nodes, so an engine that
+    # wrote that word in place of the new one would read it back.
+    n7, trk = dm.NODE_BROADCAST, dm.SPACE_TRACKER
+
+    def race(index, ring_cycles, core_cycles, hold, read_first=False):
+        newer = 0x00200000 | index
+        if read_first:
+            case.read(1, dm.SPACE_STATUS, 1)
+        else:
+            case.write(n7, trk, 3, 0x00100000 | index)
+        case.wait_ring()
+        case.write(n7, trk, 5, newer, either=True, apply=False, concurrent=True)
+        case.core_reset(hold=hold, after_header=(ring_cycles, core_cycles))
+        case.wait_ring()
+        case.wait(300)
+        for node in range(1, 5):
+            case.read(node, trk, 5, alternative=newer)
+        case.wait_ring()
+
+    index = 0
+    for hold in range(2, 6):
+        for ring_cycles in range(1, 10):
+            for core_cycles in range(4):
+                index += 1
+                race(index, ring_cycles, core_cycles, hold)
+
+    # the same after a read, whose answer leaves MATCHERS in the node
+    for ring_cycles in range(3, 9):
+        for core_cycles in range(4):
+            index += 1
+            race(index, ring_cycles, core_cycles, 2, read_first=True)
     case.end()
     return case
 

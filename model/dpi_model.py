@@ -319,6 +319,7 @@ class Cluster:
         self.announced = None
         self.runner_up = None
         self.last_miss = False
+        self.refusals = None
         self.slot_flow = [[256 + SLOTS * engine + slot for slot in range(SLOTS)]
                           for engine in range(ENGINES)]
         self.location = {flow: divmod(flow - 256, SLOTS) for flow in range(256, FLOWS)}
@@ -392,8 +393,9 @@ class Cluster:
 
     def miss(self, flow):
         """Swaps `flow` in. After an announced miss, runner_up is the flow that the engine would
-        have named had the victim been pinned too."""
+        have named had the victim been pinned too, and refusals the number of victims refused."""
         self.last_miss = True
+        self.refusals = None
         if self.announced is None:
             self.placed = False
             return
@@ -403,7 +405,9 @@ class Cluster:
         victim = self.slot_flow[engine][slot]
 
         # the cluster refuses a slot with an open packet and sends command 1 for it
+        self.refusals = 0
         while victim in self.open_packets:
+            self.refusals += 1
             self.touch(engine, slot)
             self.refused[engine].add(slot)
             slot = self.victim(engine, held, after_refusal=True)

@@ -29,6 +29,7 @@ module dpi_cluster_tb;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h0A;
   localparam logic [7:0] OP_DUTY = 8'h0B;
   localparam logic [7:0] OP_MARK = 8'h0C;
+  localparam logic [7:0] OP_PACE = 8'h0D;
   localparam logic [7:0] OP_END = 8'h0F;
 
   localparam logic [2:0] CHECK_NONE = 3'd0;
@@ -55,6 +56,8 @@ module dpi_cluster_tb;
   longint cycle;
   longint ring_edge;
   int reset_edges;
+  longint fall_cycle;
+  int release_after;
 
   // ports
   logic pl_valid;
@@ -152,6 +155,7 @@ module dpi_cluster_tb;
   int expect_tail;
   bit ring_busy;
   longint ring_release_edge;
+  longint last_header;
 
   int errors;
   int edge_faults;
@@ -298,6 +302,7 @@ module dpi_cluster_tb;
     longint order;
     int beat;
     longint lane;
+    longint swap;
     int engine;
     index = flow_next[flow];
     if (index >= flow_end[flow] || entry_epoch(index) != epoch) begin
@@ -307,6 +312,7 @@ module dpi_cluster_tb;
     entry = expected[index];
     beat = int'(entry[95:80]);
     lane = longint'(entry[99:96]);
+    swap = longint'(entry[119:112]);
     engine = int'(entry[103:102]);
     if (rule != entry[12:9] || offset < entry[47:16] || offset > entry[79:48]) begin
       if (entry[47:16] == entry[79:48]) begin
@@ -319,14 +325,14 @@ module dpi_cluster_tb;
     end
     if (entry[100]) begin
       latency = cycle + 1 - accept_cycle[beat];
-      if (latency != 9 + lane / 4) begin
+      if (latency != 9 + lane / 4 + swap) begin
         fail($sformatf("flow %0d offset %0d: hit %0d cycles after its beat, expected %0d",
-                       flow, offset, latency, 9 + lane / 4));
+                       flow, offset, latency, 9 + lane / 4 + swap));
       end
-      if (!latency_seen || latency > max_latency) begin
+      if (swap == 0 && (!latency_seen || latency > max_latency)) begin
         max_latency = latency;
+        latency_seen = 1'b1;
       end
-      latency_seen = 1'b1;
     end
     if (entry[101]) begin
       order = (longint'(beat) << 8) | (longint'(lane) << 4) | longint'(rule);
@@ -380,11 +386,12 @@ module dpi_cluster_tb;
                          hit_valid, reset_edges + 1));
         end
         stalled = 1'b0;
-      end else if (!rst_n) begin
-        // a hit taken on these edges belongs to the traffic before the reset
+      end else if (!rst_n || cycle + 1 - fall_cycle <= RESET_OPEN_EDGES) begin
+        // a hit taken on these edges belongs to the traffic before the reset, even where a
+        // short reset has already ended
         if (pl_ready === 1'b1 && pl_valid) begin
           $display("cycle %0d: a beat was taken on edge %0d after rst_n fell", cycle + 1,
-                   reset_edges + 1);
+                   cycle + 1 - fall_cycle);
         end
         if (hit_valid === 1'b1 && hit_ready && released_once) begin
           take_hit(hit_flow, hit_rule, hit_offset);
@@ -414,8 +421,20 @@ module dpi_cluster_tb;
   end
 
   initial reset_edges = 0;
+  initial fall_cycle = -1000;
   always @(negedge rst_n) begin
     reset_edges = 0;
+    fall_cycle = cycle;
+  end
+
+  // a short core reset rises on the falling edge of clk after its last low edge
+  initial release_after = 0;
+  always @(negedge clk) begin
+    if (!rst_n && release_after > 0 && reset_edges >= release_after) begin
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      release_after = 0;
+    end
   end
 
   always @(posedge clk) begin
@@ -445,7 +464,6 @@ module dpi_cluster_tb;
     int delay_left;
     bit delay_started;
     logic [31:0] data_word;
-    longint last_header;
     logic [255:0] op;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
@@ -480,7 +498,7 @@ module dpi_cluster_tb;
           ring_in_data = data_word;
         end
       end else if (reset_left == 0 && ring_head != ring_tail) begin
-        op = stim[ring_queue[ring_head]];
+        op = stim[ring_queue[ring_head % QUEUE_DEPTH]];
         if (op[255:248] == OP_RING_RESET) begin
           if (!delay_started) begin
             delay_left = int'(op[31:16]);
@@ -509,7 +527,7 @@ module dpi_cluster_tb;
             data_left = int'(op[187:184]);
           end
           if (!op[163]) begin
-            expect_index[expect_tail % QUEUE_DEPTH] = ring_queue[ring_head];
+            expect_index[expect_tail % QUEUE_DEPTH] = ring_queue[ring_head % QUEUE_DEPTH];
             expect_sent[expect_tail % QUEUE_DEPTH] = ring_edge + 1;
             expect_tail++;
           end
@@ -529,8 +547,12 @@ module dpi_cluster_tb;
     return op[167] ? 60 : 30;
   endfunction
 
-  // bit 196 of a command lets a reset that catches it in flight answer with error instead of done
+  // Bit 196 of a command lets a reset that catches it in flight answer with error instead of done.
+  // A write to node 7 ORs the engines' answers, so it may carry both.
   function automatic bit header_expected(input logic [31:0] header, input logic [255:0] op);
+    if (op[196] && op[167]) begin
+      return (header | 32'h0C00_0000) == (op[95:64] | 32'h0C00_0000) && (header[27] || header[26]);
+    end
     if (op[196]) begin
       return (header | 32'h0C00_0000) == (op[95:64] | 32'h0C00_0000) && (header[27] ^ header[26]);
     end
@@ -741,12 +763,62 @@ module dpi_cluster_tb;
     end
   endtask
 
+  // pace of one measurement set: cycles between the acceptance of the warm-up beat and of its
+  // last beat, against the most that the case allows
+  task automatic measure_pace(input logic [255:0] op);
+    int set;
+    int warm_up;
+    int seen;
+    longint first;
+    longint last;
+    longint window;
+    real pace;
+    set = int'(op[3:0]);
+    warm_up = int'(op[55:48]);
+    seen = 0;
+    first = 0;
+    last = 0;
+    for (int b = 0; b < beats_sent; b++) begin
+      if (int'(beat_set[b]) == set) begin
+        if (seen == warm_up) begin
+          first = accept_cycle[b];
+        end else if (seen > warm_up) begin
+          last = accept_cycle[b];
+        end
+        seen++;
+      end
+    end
+    window = last - first;
+    if (seen <= warm_up + 1 || window <= 0) begin
+      fail($sformatf("measurement set %0d has too few beats", set));
+      return;
+    end
+    pace = real'(window) / real'(seen - warm_up - 1);
+    $display("pace set %0d: %0d beats in %0d cycles, %.1f cycles a beat", set, seen - warm_up - 1,
+             window, pace);
+    if (window > longint'(op[47:16])) begin
+      fail($sformatf("set %0d took %0d cycles for %0d beats (%.1f a beat), the swap rule allows %0d",
+                     set, window, seen - warm_up - 1, pace, op[47:16]));
+    end
+  endtask
+
   // rst_n falls the given time before a rising edge, with the beat offered from the falling
-  // edge before, or from the fall itself when that comes in the high phase. It stays low at
-  // least until the edges that may still complete a transfer have passed.
+  // edge before, or from the fall itself when that comes in the high phase. It stays low until
+  // the release operation, or for the given number of rising edges.
   task automatic reset_core(input logic [255:0] op);
     real before_ns;
     real delay_ns;
+
+    // placed after the header of the last ring command was taken
+    if (op[202]) begin
+      wait (ring_head == ring_tail);
+      wait (ring_edge >= last_header + longint'(op[239:232]));
+      @(negedge clk);
+      repeat (int'(op[247:240])) @(negedge clk);
+      $display("cycle %0d: rst_n falls %0d ring and %0d core cycles after a ring header, for %0d edges",
+               cycle + 1, op[239:232], op[247:240], op[231:224]);
+    end
+
     before_ns = real'(op[223:208]) / 1000.0;
     delay_ns = clk_low_ns - before_ns;
     if (delay_ns < 0.0) begin
@@ -764,6 +836,7 @@ module dpi_cluster_tb;
                      pl_ready, hit_valid));
     end
     rst_n = 1'b0;
+    release_after = int'(op[231:224]);
     @(posedge clk);
     @(negedge clk);
     drive_idle();
@@ -855,6 +928,9 @@ module dpi_cluster_tb;
         end
         OP_DUTY: begin
           measure_duty(op);
+        end
+        OP_PACE: begin
+          measure_pace(op);
         end
         OP_MARK: begin
           if (op[0]) begin

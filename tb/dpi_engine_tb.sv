@@ -161,6 +161,7 @@ module dpi_engine_tb;
   longint hits_taken;
   int victim_count;
   int victim_slot;
+  longint victim_cycle;
   logic [255:0] evicted [$];
 
   // ring bookkeeping
@@ -426,6 +427,7 @@ module dpi_engine_tb;
       if (ctx_victim_valid) begin
         victim_count++;
         victim_slot = int'(ctx_victim_slot);
+        victim_cycle = cycle;
       end
       if (ctx_out_valid) begin
         evicted.push_back(ctx_out_data);
@@ -1640,6 +1642,9 @@ module dpi_engine_tb;
                          ring_seen[0][32], ring_seen[0][31:0]));
         end else if (ring_seen[1][32]) begin
           fail("write meeting a core reset answered without its data word");
+        end else if (ring_seen[1][31:0] != newer) begin
+          fail($sformatf("write meeting a core reset %0d cycles after its data: data word %h, expected the word sent, %h",
+                         lead, ring_seen[1][31:0], newer));
         end
         ring_seen.delete();
         ring_seen_edge.delete();
@@ -1716,6 +1721,295 @@ module dpi_engine_tb;
     end
   endtask
 
+  // victim answer timing
+
+  // From reset, command 0 is taken on edge X, where `cycle` reads `taken`. A one-byte packet for
+  // slot 63 is taken on edge X + beat_edge when `beat` is set, and command 1 for slot 63 on edge
+  // X - 1 when `refuse` is set. The answer must be first sampled on edge X + due, or by then
+  // where `exact` is clear.
+  task automatic answer_trial(input string where, input bit beat, input int beat_edge, input bit refuse,
+                              input int due, input bit exact);
+    longint taken;
+    int count_before;
+    int expected;
+    int first;
+    int last;
+    reset_both();
+    count_before = victim_count;
+    first = refuse ? -1 : 0;
+    last = 0;
+    if (beat && beat_edge < first) begin
+      first = beat_edge;
+    end
+    if (beat && beat_edge > last) begin
+      last = beat_edge;
+    end
+    taken = 0;
+    for (int t = first; t <= last; t++) begin
+      if (beat && t == beat_edge) begin
+        put_beat(63, fill_bytes(8'h00), 1, 1'b1, 1'b1, 1'b0);
+      end
+      if (refuse && t == -1) begin
+        put_command(COMMAND_TOUCH, 63);
+      end
+      if (t == 0) begin
+        put_command(COMMAND_VICTIM, 0);
+        taken = cycle;
+      end
+      step();
+    end
+    expected = best_victim(-1);
+    idle(8);
+
+    if (victim_count == count_before) begin
+      fail($sformatf("%s: command 0 not answered within 8 cycles", where));
+    end else if (victim_count != count_before + 1) begin
+      fail($sformatf("%s: command 0 answered %0d times", where, victim_count - count_before));
+    end else begin
+      if (exact && victim_cycle - taken != longint'(due)) begin
+        fail($sformatf("%s: ctx_victim_valid first sampled high at edge X+%0d, expected X+%0d", where,
+                       victim_cycle - taken, due));
+      end else if (!exact && victim_cycle - taken > longint'(due)) begin
+        fail($sformatf("%s: ctx_victim_valid first sampled high at edge X+%0d, expected by X+%0d", where,
+                       victim_cycle - taken, due));
+      end
+      if (victim_slot != expected) begin
+        fail($sformatf("%s: victim %0d, expected %0d", where, victim_slot, expected));
+      end
+    end
+    drain();
+  endtask
+
+  // A beat for the slot that the search would name, taken on the edge of command 0 or the next,
+  // delays the answer by one or two cycles, until the search has seen its pin.
+  task automatic run_victim_answer();
+    reset_both();
+    ring_write(SPACE_CLASS, 0, 32'h0);
+    answer_trial("no beat", 1'b0, 0, 1'b0, 2, 1'b1);
+    answer_trial("beat for slot 63 on edge X+1", 1'b1, 1, 1'b0, 4, 1'b1);
+    answer_trial("beat for slot 63 on edge X", 1'b1, 0, 1'b0, 3, 1'b1);
+    answer_trial("beat for slot 63 on edge X-1", 1'b1, -1, 1'b0, 2, 1'b1);
+    answer_trial("command 1 for slot 63 on edge X-1", 1'b0, 0, 1'b1, 2, 1'b1);
+  endtask
+
+  // register writes under traffic
+
+  // Packets "ab" on a new slot each, as fast as the credits allow, while tracker 5 is written
+  // from limit 0 to a value whose matcher A and B never match. Either value alone gives no hit,
+  // so a hit shows a lane group that took fields of both.
+  task automatic run_tracker_writes();
+    logic [127:0] data;
+    longint taken;
+    bit writing;
+    int slot;
+    reset_both();
+    read_matchers();
+    ring_write(SPACE_CLASS, 8'h61, 32'h0000_0001);
+    ring_write(SPACE_CLASS, 8'h62, 32'h0000_0002);
+    set_single(0, 5'd0);
+    set_single(1, 5'd1);
+    set_single(2, 5'd30);
+    set_tracker(5, 0, 0, 1);
+    data = '0;
+    data[15:0] = 16'h6261;
+    slot = 0;
+
+    for (int trial = 0; trial < 24; trial++) begin
+      taken = hits_taken;
+      writing = 1'b1;
+      fork
+        begin
+          while (writing) begin
+            put_beat(slot, data, 2, 1'b1, 1'b1, 1'b1);
+            slot = (slot + 1) % SLOTS;
+            step();
+          end
+        end
+        begin
+          repeat (trial) @(negedge clk);
+          set_tracker(5, 3, 2, 2);
+          writing = 1'b0;
+        end
+      join
+      drain();
+      if (hits_taken != taken) begin
+        fail($sformatf("tracker 5 written %0d cycles into traffic: rule 5 fired %0d times", trial,
+                       hits_taken - taken));
+      end
+      set_tracker(5, 0, 0, 1);
+    end
+  endtask
+
+  // ring commands meeting a core reset
+
+  bit header_sent = 1'b0;
+
+  // A class table write whose handshake meets a core reset `offset` ring cycles after the node
+  // took its header, `shift` core cycles later still, for `length` core cycles. The class table
+  // keeps its contents through a core reset, so the entry may read as the earlier word only when
+  // the write was refused.
+  task automatic write_meets_reset(input int offset, input int shift, input int length);
+    logic [31:0] older;
+    logic [31:0] newer;
+    logic [31:0] header;
+    logic [31:0] answer;
+    bit done;
+    string where;
+    older = 32'h1111_0003;
+    newer = 32'h2222_0003;
+    where = $sformatf("class write meeting a core reset %0d ring cycles and %0d core cycles after its header", offset,
+                      shift);
+    ring_write(SPACE_CLASS, 8'h5c, older);
+    header = ring_header(1'b1, NODE, SPACE_CLASS, 8'h5c);
+    header_sent = 1'b0;
+    done = 1'b0;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_expect_nothing({"before a ", where});
+        ring_put(1'b1, header);
+        header_sent = 1'b1;
+        ring_step();
+        ring_put(1'b0, newer);
+        ring_step();
+        ring_wait(2, 2 * RING_TURNAROUND);
+        if (ring_seen.size() < 2) begin
+          fail($sformatf("%s: %0d words back", where, ring_seen.size()));
+        end else begin
+          if (ring_seen[0] == {1'b1, header | HEADER_DONE}) begin
+            done = 1'b1;
+          end else if (ring_seen[0] != {1'b1, header | HEADER_ERROR}) begin
+            fail($sformatf("%s: header %0d %h", where, ring_seen[0][32], ring_seen[0][31:0]));
+          end
+          if (ring_seen[1][32]) begin
+            fail({where, ": answered without its data word"});
+          end else if (ring_seen[1][31:0] != newer) begin
+            fail($sformatf("%s: answered with %s and data word %h, expected the word sent, %h", where,
+                           done ? "done" : "error", ring_seen[1][31:0], newer));
+          end
+        end
+        ring_seen.delete();
+        ring_seen_edge.delete();
+        ring_idle(RING_SPACING);
+      end
+      begin
+        wait (header_sent);
+        @(posedge ring_clk);
+        repeat (offset) @(posedge ring_clk);
+        repeat (shift) @(negedge clk);
+        @(negedge clk);
+        watching = 1'b0;
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+
+    idle(8);
+    ring_idle(4);
+    @(negedge clk);
+    reset_state();
+    watching = 1'b1;
+    ring_command(1'b0, NODE, SPACE_CLASS, 8'h5c, '0, 1'b0, answer);
+    if (answer != newer && (done || answer != older)) begin
+      fail($sformatf("%s: entry reads %h after %s, expected %h%s", where, answer, done ? "done" : "error", newer,
+                     done ? "" : $sformatf(" or %h", older)));
+    end
+  endtask
+
+  task automatic run_ring_resets();
+    reset_both();
+    read_matchers();
+    for (int offset = 1; offset <= 12; offset++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        write_meets_reset(offset, shift, 2 + (offset + shift) % 4);
+      end
+    end
+  endtask
+
+  // A read of a register that the core reset leaves alone, with a core reset of two cycles
+  // `delay` ns after the node took the data word. The steps of 0.4 ns sweep the reset across the
+  // handshake, the acknowledge included.
+  task automatic read_meets_reset(input real delay);
+    logic [31:0] header;
+    logic [31:0] sent;
+    string where;
+    where = $sformatf("read meeting a core reset %.1f ns after its data word", delay);
+    header = ring_header(1'b0, NODE, SPACE_STATUS, 1);
+    sent = 32'h5e00_0000 | 32'($rtoi(delay * 10.0));
+    data_sent = 1'b0;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_expect_nothing({"before a ", where});
+        ring_put(1'b1, header);
+        ring_step();
+        ring_put(1'b0, sent);
+        data_sent = 1'b1;
+        ring_step();
+        ring_wait(2, 2 * RING_TURNAROUND);
+        if (ring_seen.size() < 2) begin
+          fail($sformatf("%s: %0d words back", where, ring_seen.size()));
+        end else if (ring_seen[1][32]) begin
+          fail({where, ": answered without its data word"});
+        end else if (ring_seen[0] == {1'b1, header | HEADER_DONE}) begin
+          if (ring_seen[1][31:0] != 32'(matchers)) begin
+            fail($sformatf("%s: answered with done and data word %h, expected %h", where, ring_seen[1][31:0],
+                           32'(matchers)));
+          end
+        end else if (ring_seen[0] == {1'b1, header | HEADER_ERROR}) begin
+          if (ring_seen[1][31:0] != sent) begin
+            fail($sformatf("%s: answered with error and data word %h, expected the word sent, %h", where,
+                           ring_seen[1][31:0], sent));
+          end
+        end else begin
+          fail($sformatf("%s: header %0d %h", where, ring_seen[0][32], ring_seen[0][31:0]));
+        end
+        ring_seen.delete();
+        ring_seen_edge.delete();
+        ring_idle(RING_SPACING);
+      end
+      begin
+        wait (data_sent);
+        @(posedge ring_clk);
+        #(delay);
+        watching = 1'b0;
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+
+    idle(8);
+    ring_idle(4);
+    @(negedge clk);
+    reset_state();
+    watching = 1'b1;
+  endtask
+
+  task automatic run_reply_hold();
+    reset_both();
+    read_matchers();
+    for (int trial = 0; trial < 60; trial++) begin
+      read_meets_reset(4.0 + 0.4 * trial);
+    end
+    ring_read(SPACE_STATUS, 1, 32'(matchers), "MATCHERS after the reads that met a core reset");
+  endtask
+
+`ifdef ENGINE_PROBES
+  // The ring side takes the core's reply flops as they stand once it sees the acknowledge, so
+  // they must hold from its rise until the request is seen to fall, through a core reset too.
+  // A netlist has none of these names, so the check is built only around the RTL.
+  assert property (@(posedge clk) dut.u_ring.acknowledge && dut.u_ring.request_seen
+                   |=> dut.u_ring.acknowledge && $stable(dut.u_ring.core_reply_error)
+                       && $stable(dut.u_ring.core_reply_data))
+    else fail($sformatf("ring node reply not held: acknowledge %b, error %b, data %h, a cycle before %b %b %h",
+                        $sampled(dut.u_ring.acknowledge), $sampled(dut.u_ring.core_reply_error),
+                        $sampled(dut.u_ring.core_reply_data), $past(dut.u_ring.acknowledge),
+                        $past(dut.u_ring.core_reply_error), $past(dut.u_ring.core_reply_data)));
+`endif
+
   // workload
 
   // Back-to-back 64-byte payloads, each of another resident flow, offered as fast as the credits
@@ -1789,6 +2083,10 @@ module dpi_engine_tb;
       "limits": watchdog = 200000;
       "ring_node": watchdog = 100000;
       "drop_count": watchdog = 400000;
+      "victim_answer": watchdog = 20000;
+      "tracker_writes": watchdog = 100000;
+      "ring_resets": watchdog = 200000;
+      "reply_hold": watchdog = 100000;
       default: watchdog = 1000;
     endcase
     case (test_name)
@@ -1800,6 +2098,10 @@ module dpi_engine_tb;
       "limits": run_limits();
       "ring_node": run_ring_node();
       "drop_count": run_drop_count();
+      "victim_answer": run_victim_answer();
+      "tracker_writes": run_tracker_writes();
+      "ring_resets": run_ring_resets();
+      "reply_hold": run_reply_hold();
       default: fail({"unknown test ", test_name});
     endcase
     idle(20);

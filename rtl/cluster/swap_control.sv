@@ -56,8 +56,7 @@ module swap_control
     MARK_OUT,
     EVICT,
     FILL,
-    UPDATE_IN,
-    UPDATE_OUT
+    UPDATE
   } swap_state_t;
 
   swap_state_t state;
@@ -69,7 +68,6 @@ module swap_control
   logic [8:0] flow_out;
   logic [7:0] spill;
   logic       empty;
-  logic       victim_valid;
   logic       out_half;
   logic       fill_half;
 
@@ -96,23 +94,34 @@ module swap_control
     end
   end
 
-  // the victim may not hold an open packet, nor have had a beat in the dispatch
-  // register in the cycle it was named or the two cycles before
-  logic conflict;
+  // The victim may not hold an open packet, nor have had a beat in the dispatch register in the
+  // cycle it is checked or the two cycles before. The answer is checked in the cycle it arrives,
+  // so each engine's answer is compared before the engine is selected.
+  logic       victim_valid;
+  logic [5:0] victim;
+  logic [3:0] engine_conflict;
+  logic       conflict;
+
+  assign victim_valid = ctx_victim_valid[engine];
+  assign victim       = ctx_victim_slot[engine];
 
   always_comb begin
-    conflict = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if (open_valid[k] && open_engine[k] == engine && open_slot[k] == slot) begin
-        conflict = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      engine_conflict[e] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (open_valid[k] && open_engine[k] == e[1:0] && open_slot[k] == ctx_victim_slot[e]) begin
+          engine_conflict[e] = 1'b1;
+        end
       end
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (recent_valid[k] && recent_engine[k] == engine && recent_slot[k] == slot) begin
-        conflict = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        if (recent_valid[k] && recent_engine[k] == e[1:0] && recent_slot[k] == ctx_victim_slot[e]) begin
+          engine_conflict[e] = 1'b1;
+        end
       end
     end
   end
+
+  assign conflict = engine_conflict[engine];
 
   logic start;
   logic take;
@@ -161,13 +170,10 @@ module swap_control
       end
       FILL: begin
         if (fill_half) begin
-          state_next = UPDATE_IN;
+          state_next = UPDATE;
         end
       end
-      UPDATE_IN: begin
-        state_next = UPDATE_OUT;
-      end
-      UPDATE_OUT: begin
+      UPDATE: begin
         state_next = IDLE;
       end
       default: begin
@@ -185,7 +191,6 @@ module swap_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
-      victim_valid  <= 1'b0;
       out_half      <= 1'b0;
       fill_half     <= 1'b0;
       ctx_cmd_valid <= '0;
@@ -193,14 +198,13 @@ module swap_control
       entry_write   <= 1'b0;
     end else begin
       state        <= state_next;
-      victim_valid <= state == WAIT && ctx_victim_valid[engine];
       out_half     <= state == EVICT && (out_half ^ out_beat);
       fill_half    <= state == FILL && !fill_half;
       for (int k = 0; k < 4; k++) begin
         ctx_cmd_valid[k] <= command && command_engine == k[1:0];
         ctx_in_valid[k]  <= state_next == FILL && engine == k[1:0];
       end
-      entry_write <= state_next == MARK_IN || state_next == MARK_OUT || state_next == UPDATE_IN || state_next == UPDATE_OUT;
+      entry_write <= state_next == MARK_IN || state_next == MARK_OUT || (state == EVICT && state_next == FILL) || state_next == UPDATE;
     end
   end
 
@@ -212,28 +216,31 @@ module swap_control
       spill   <= miss_spill;
       empty   <= miss_empty;
     end
-    if (state == WAIT && ctx_victim_valid[engine]) begin
-      slot <= ctx_victim_slot[engine];
+    if (state == WAIT && victim_valid) begin
+      slot <= victim;
     end
     if (state == MAP) begin
       flow_out <= slot_map_read_data[8:0];
     end
   end
 
-  // commands: 0 in ASK, 1 in TOUCH, 2 in the first cycle of EVICT
+  // Commands: 0 in ASK, 1 in TOUCH, 2 in the first cycle of EVICT. Command 1 is set up on every
+  // answer and sent only on a refusal, which keeps the victim check off these flops.
   always_ff @(posedge clk) begin
-    if (state_next == ASK) begin
+    if (start || state == TOUCH) begin
       ctx_cmd_op <= CTX_VICTIM;
-    end else if (state_next == TOUCH) begin
+    end else if (state == WAIT && victim_valid) begin
       ctx_cmd_op   <= CTX_TOUCH;
-      ctx_cmd_slot <= slot;
+      ctx_cmd_slot <= victim;
     end else if (state == MARK_OUT) begin
       ctx_cmd_op   <= CTX_SWAP;
       ctx_cmd_slot <= slot;
     end
   end
 
-  // flow table writes: both flows busy, then both flows moved
+  // Flow table writes: both flows busy, then both flows moved. The victim's context is in the
+  // spill store once its second half is written, so its entry is written in the first fill
+  // cycle and the incoming flow's in the cycle after the fill.
   always_ff @(posedge clk) begin
     case (state_next)
       MARK_IN: begin
@@ -248,15 +255,15 @@ module swap_control
         entry_busy     <= 1'b1;
         entry_empty    <= 1'b0;
       end
-      UPDATE_IN: begin
-        entry_flow     <= flow_in;
-        entry_resident <= 1'b1;
+      FILL: begin
+        entry_flow     <= flow_out;
+        entry_resident <= 1'b0;
         entry_busy     <= 1'b0;
         entry_empty    <= 1'b0;
       end
-      UPDATE_OUT: begin
-        entry_flow     <= flow_out;
-        entry_resident <= 1'b0;
+      UPDATE: begin
+        entry_flow     <= flow_in;
+        entry_resident <= 1'b1;
         entry_busy     <= 1'b0;
         entry_empty    <= 1'b0;
       end
@@ -270,7 +277,8 @@ module swap_control
   assign entry_slot   = slot;
   assign entry_spill  = spill;
 
-  // slot map
+  // The slot map is read on every answer, refused or not, to keep the victim check off the
+  // macro's enable.
   always_comb begin
     if (init_active) begin
       slot_map_enable     = rst_n;
@@ -278,9 +286,9 @@ module swap_control
       slot_map_address    = init_index;
       slot_map_write_data = {23'd0, 1'b1, init_index};
     end else begin
-      slot_map_enable     = take || state == UPDATE_IN;
-      slot_map_write      = state == UPDATE_IN;
-      slot_map_address    = {engine, slot};
+      slot_map_enable     = (state == WAIT && victim_valid) || state == UPDATE;
+      slot_map_write      = state == UPDATE;
+      slot_map_address    = {engine, state == WAIT ? victim : slot};
       slot_map_write_data = {23'd0, flow_in};
     end
   end

@@ -239,11 +239,14 @@ module ring_node
     end
   end
 
+  // an error reply carries the word that was sent, because node 7 passes it on to the later engines
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && data_mine && immediate) begin
       result_data <= immediate_data;
     end else if (ring_rst_n && request && acknowledge_seen) begin
       result_data <= (hold_write || core_reply_error) ? held_data : core_reply_data;
+    end else if (ring_rst_n && !core_running && (request_due || request)) begin
+      result_data <= held_data;
     end
   end
 
@@ -278,10 +281,12 @@ module ring_node
 
   // core side of the handshake
   always_ff @(posedge clk) begin
+    // An acknowledge that the ring side may already act on stays up through a core reset, with
+    // its reply, until the request falls, since the ring side samples them as held.
     if (!rst_n) begin
       armed       <= 1'b0;
       pending     <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge && request_seen;
       reg_request <= 1'b0;
     end else begin
       reg_request <= 1'b0;

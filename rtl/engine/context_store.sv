@@ -80,6 +80,7 @@ module context_store
   logic         pending;
   logic [2:0]   swap_step;
   logic [5:0]   swap_target;
+  logic [5:0]   evict_slot;
   logic         swap_was_empty;
   logic         quiet;
   logic         evict0;
@@ -89,11 +90,13 @@ module context_store
   logic         fill_valid;
   logic [255:0] fill_data;
 
-  assign change_block = swap_step != SWAP_IDLE;
+  // no flow change issues in the cycle that command 2 arrives, so that the evict can take the macros at once
+  assign change_block = swap_step != SWAP_IDLE || swap_request;
 
   // the swap takes the macros only once every save and restore of the last flow change is done
-  assign quiet  = !e1_change && !e2_change && !e3_change && !pending;
-  assign evict0 = swap_step == SWAP_WAIT && quiet;
+  assign quiet      = !e1_change && !e2_change && !e3_change && !pending;
+  assign evict0     = (swap_step == SWAP_WAIT || (swap_step == SWAP_IDLE && swap_request)) && quiet;
+  assign evict_slot = swap_step == SWAP_IDLE ? swap_slot : swap_target;
   assign evict1 = swap_step == SWAP_READ1;
   assign fill0  = swap_step == SWAP_FILL0 && fill_valid;
   assign fill1  = swap_step == SWAP_FILL1 && fill_valid;
@@ -106,7 +109,7 @@ module context_store
       swap_step <= SWAP_IDLE;
     end else begin
       case (swap_step)
-        SWAP_IDLE:  if (swap_request) swap_step <= SWAP_WAIT;
+        SWAP_IDLE:  if (swap_request) swap_step <= quiet ? SWAP_READ1 : SWAP_WAIT;
         SWAP_WAIT:  if (quiet)        swap_step <= SWAP_READ1;
         SWAP_READ1:                   swap_step <= SWAP_SEND1;
         SWAP_SEND1:                   swap_step <= SWAP_FILL0;
@@ -122,7 +125,7 @@ module context_store
       swap_target <= swap_slot;
     end
     if (evict0) begin
-      swap_was_empty <= empty[swap_target];
+      swap_was_empty <= empty[evict_slot];
     end
   end
 
@@ -171,7 +174,7 @@ module context_store
 
   assign half0_enable  = issue_change || e1_save || evict0 || fill0;
   assign half0_write   = e1_save || fill0;
-  assign half0_address = e1_save ? e1_save_slot : (change_block ? swap_target : issue_slot);
+  assign half0_address = e1_save ? e1_save_slot : (change_block ? evict_slot : issue_slot);
   assign half0_data    = fill0 ? fill_data : save_half;
 
   sram_64x256 u_half0 (
@@ -309,7 +312,7 @@ module context_store
   assign pin_slot[2] = e3_save_slot;
   assign pin_held[3] = pending;
   assign pin_slot[3] = pending_slot;
-  assign pin_held[4] = change_block;
+  assign pin_held[4] = swap_step != SWAP_IDLE;
   assign pin_slot[4] = swap_target;
 
 endmodule

@@ -414,6 +414,8 @@ module dpi_engine
     .swap_slot        (swap_slot),
     .arrival_start    (arrival_start),
     .arrival_slot     (arrival_slot),
+    .beat_valid       (in_valid),
+    .beat_slot        (in_slot),
     .empty            (empty),
     .pin_held         (pin_held),
     .pin_slot         (pin_slot)

@@ -122,32 +122,61 @@ module engine_registers
   // tracker configuration: limit, matcher A, matcher B
   logic [15:0][26:0] tracker_word;
 
+  // The matchers take A and B in E2 and the tracker takes the limit in E3, so the limit is
+  // written a cycle after A and B, and every lane group sees one value of the whole register.
+  // The ring node holds the write data until its command ends.
   for (genvar tracker = 0; tracker < 16; tracker++) begin : g_tracker
-    logic        tracker_clock;
+    logic        select_clock;
+    logic        limit_clock;
     logic        load;
-    logic [26:0] word;
+    logic        load_limit;
+    logic [11:0] select;
+    logic [14:0] limit;
 
     assign load = reg_request && reg_write && reg_space == SPACE_TRACKER && tracker_hit && tracker_index == 4'(tracker);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_limit <= 1'b0;
+      end else begin
+        load_limit <= load;
+      end
+    end
 
     clock_gate u_gate (
       .clk         (clk),
       .enable      (load || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (tracker_clock)
+      .gated_clk   (select_clock)
     );
 
-    always_ff @(posedge tracker_clock) begin
+    clock_gate u_limit_gate (
+      .clk         (clk),
+      .enable      (load_limit || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (limit_clock)
+    );
+
+    always_ff @(posedge select_clock) begin
       if (!rst_n) begin
-        word <= '0;
+        select <= '0;
       end else begin
-        word <= reg_write_data[26:0];
+        select <= reg_write_data[26:15];
       end
     end
 
-    assign tracker_word[tracker] = word;
-    assign limits[tracker]       = word[14:0];
-    assign matcher_a[tracker]    = word[20:15];
-    assign matcher_b[tracker]    = word[26:21];
+    always_ff @(posedge limit_clock) begin
+      if (!rst_n) begin
+        limit <= '0;
+      end else begin
+        limit <= reg_write_data[14:0];
+      end
+    end
+
+    assign tracker_word[tracker] = {select, limit};
+    assign limits[tracker]       = limit;
+    assign matcher_a[tracker]    = select[5:0];
+    assign matcher_b[tracker]    = select[11:6];
   end
 
   // command sequence; class table accesses take one cycle in which no lane group issues

@@ -17,6 +17,8 @@ module slot_lru
 
   input  logic                 arrival_start,
   input  logic [5:0]           arrival_slot,
+  input  logic                 beat_valid,
+  input  logic [5:0]           beat_slot,
   input  logic [63:0]          empty,
   input  logic [PINS-1:0]      pin_held,
   input  logic [PINS-1:0][5:0] pin_slot
@@ -70,13 +72,13 @@ module slot_lru
     end
   end
 
-  // slots with a beat, a context save or a hit in the engine
+  // slots with a beat, a context save or a hit in the engine, and the beat taken now
   logic [63:0] pinned;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 64; slot++) begin
       logic hold;
-      hold = 1'b0;
+      hold = beat_valid && beat_slot == 6'(slot);
       for (int pin = 0; pin < PINS; pin++) begin
         hold = hold || (pin_held[pin] && pin_slot[pin] == 6'(slot));
       end
@@ -121,7 +123,7 @@ module slot_lru
   logic [7:0][7:0]  group_rank;
   logic [7:0][2:0]  group_member;
   logic [7:0][5:0]  group_slot;
-  logic [5:0]       victim_slot;
+  logic [5:0]       candidate;
 
   // The ranks see this cycle's touches as already made, so that a command 0 sent right after a
   // command 1 is answered without the slot that the cluster has just refused.
@@ -155,39 +157,41 @@ module slot_lru
     end
   end
 
-  always_ff @(posedge clk) begin
-    victim_slot <= 6'(best_of_eight(group_rank, group_slot));
-  end
+  assign candidate = 6'(best_of_eight(group_rank, group_slot));
 
-  // the search lags a few cycles, so the answer is checked against the slots held right now
-  logic clash;
-  logic wanted;
+  // The search lags the pins by two registers, so each group's winner is checked against the
+  // slots held now and the beat taken at this edge, beside the last step of the search. A
+  // winner that clashes is asked for again once the search has seen the new pin.
+  logic [7:0] group_clash;
+  logic       clash;
+  logic       asking;
+  logic       wanted;
 
   always_comb begin
-    clash = 1'b0;
-    for (int pin = 0; pin < PINS; pin++) begin
-      clash = clash || (pin_held[pin] && pin_slot[pin] == victim_slot);
+    for (int group = 0; group < 8; group++) begin
+      group_clash[group] = beat_valid && beat_slot == group_slot[group];
+      for (int pin = 0; pin < PINS; pin++) begin
+        group_clash[group] = group_clash[group] || (pin_held[pin] && pin_slot[pin] == group_slot[group]);
+      end
     end
   end
+
+  assign clash  = group_clash[candidate[5:3]];
+  assign asking = (command_valid && command_op == CTX_VICTIM) || wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wanted           <= 1'b0;
       ctx_victim_valid <= 1'b0;
     end else begin
-      ctx_victim_valid <= 1'b0;
-      if (command_valid && command_op == CTX_VICTIM) begin
-        wanted <= 1'b1;
-      end else if (wanted && !clash) begin
-        wanted           <= 1'b0;
-        ctx_victim_valid <= 1'b1;
-      end
+      wanted           <= asking && clash;
+      ctx_victim_valid <= asking && !clash;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wanted && !clash) begin
-      ctx_victim_slot <= victim_slot;
+    if (asking) begin
+      ctx_victim_slot <= candidate;
     end
   end
 
