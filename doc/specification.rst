@@ -601,9 +601,9 @@ The base design's ``active_spare`` register held the running flow's spare bits f
      - 32
      -
 
-The sign-off's frozen check counts the changes in the final database against the base one. Repair added 18 buffers to the 196
-cells above, so 214 cells are added and 32 removed. Repair resized 30 cells in place, and the legalizer shifted seven cells by
-0.16 to 0.81 um, five of them resized and two beside them (``_53859_``, ``hold8060``). The wiring of 563 nets changed.
+The sign-off's frozen check counts the changes in the final database against the base one. Repair added one buffer to the 196
+cells above, so 197 cells are added and 32 removed. Repair resized 18 cells in place, and the legalizer shifted one of them
+(``hold7979``) by 0.108 um. The wiring of 440 nets changed.
 
 The ECO is a script on the routed base database (``flow/dpi_engine/eco_rule_once.tcl``). It adds the cells and wires them by
 the registers' names, places them among the tracker's report flops and legalizes them with every other cell locked, repairs only

@@ -102,17 +102,17 @@ reason = "tied to the engine's number at the cluster"
 
 # The ECO is a script on the base layout: the outline, pins, clock tree and
 # the places of the base cells stay as they were. It removes the active_spare
-# register and its 16 hold muxes (_63579_ to _63594_) and hangs the 16 fired
-# flops on existing clock leaves, in the active_spare flops' places in the
-# scan chains. Repair resized 30 cells in place, and the placer shifted seven
-# of them by up to 0.81 um.
+# register and its 16 hold muxes and hangs the 16 fired flops on existing
+# clock leaves, in the active_spare flops' places in the scan chains. Repair
+# resized 18 cells in place, and the placer shifted one of them.
 [frozen]
 start = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# removed and moved cells as scripts/eco_changes.py lists them from the base and ECO DEFs
 except = ["u_context_store.active_spare*", "u_rule_tracker.fired*",
-  "_63579_", "_63580_", "_63581_", "_63582_", "_63583_", "_63584_", "_63585_", "_63586_",
-  "_63587_", "_63588_", "_63589_", "_63590_", "_63591_", "_63592_", "_63593_", "_63594_",
-  "_53859_", "hold8012", "hold8035", "hold8060", "hold8394", "rebuffer10232", "rebuffer2074"]
+  "_57033_", "_60011_", "_60012_", "_60013_", "_60014_", "_60015_", "_60016_", "_60017_",
+  "_60018_", "_60019_", "_60020_", "_60021_", "_60069_", "_60070_", "_60071_", "_60090_",
+  "hold7979"]
 reason = "the functional ECO of the rule tracker, made on the routed base layout; removed, added and shifted cells as listed above"
 
 # At most 300 cells added, moved or resized per engine, split so that the sum holds.
