@@ -471,7 +471,9 @@ tree and routing growth, and the routed engine 45.4% (check C2), because routing
 above.
 
 The outlines are frozen with the RTL. The engine is 164.16 by 164.16 um (26,948.5 um2) and the cluster 691.632 by 345.870 um
-(239,214.8 um2), and both join the specification's limits as goals.
+(239,214.8 um2), and both join the specification's limits as goals. ``flow/dpi_engine/floorplan.py`` holds every later netlist
+to the frozen core side and reports the side that the estimate above would give. The netlist of the repaired RTL (45,992 cells)
+would take 163.08 um at 48%, and fills the frozen core to an estimated 48.3% at routing.
 
 The cluster is a 2:1 rectangle of four engine sides and three channels by half of that. The channels are 11.664 um, the largest
 width under 12 um that keeps the engines' pins on the cluster's track grid, so the die is 4 x 164.16 + 3 x 11.664 = 691.632 um by
@@ -601,9 +603,10 @@ The base design's ``active_spare`` register held the running flow's spare bits f
      - 32
      -
 
-The sign-off's frozen check counts the changes in the final database against the base one. Repair added one buffer to the 196
-cells above, so 197 cells are added and 32 removed. Repair resized 18 cells in place, and the legalizer shifted one of them
-(``hold7979``) by 0.108 um. The wiring of 440 nets changed.
+The sign-off's frozen check counts the changes in the final database against the base one. Repair added 11 buffers to the 196
+cells above, so 207 cells are added and 32 removed. Repair resized 41 cells in place. The script then takes back each resize
+whose cell keeps its place and whose old master is no wider, where setup and hold stay met without it, which left 18. The
+legalizer shifted seven cells. The wiring of 526 nets changed.
 
 The ECO is a script on the routed base database (``flow/dpi_engine/eco_rule_once.tcl``). It adds the cells and wires them by
 the registers' names, places them among the tracker's report flops and legalizes them with every other cell locked, repairs only

@@ -104,7 +104,7 @@ reason = "tied to the engine's number at the cluster"
 # the places of the base cells stay as they were. It removes the active_spare
 # register and its 16 hold muxes and hangs the 16 fired flops on existing
 # clock leaves, in the active_spare flops' places in the scan chains. Repair
-# resized 18 cells in place, and the placer shifted one of them.
+# resized 18 cells in place and added 11, and the placer shifted seven cells.
 [frozen]
 start = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -112,7 +112,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_context_store.active_spare*", "u_rule_tracker.fired*",
   "_57033_", "_60011_", "_60012_", "_60013_", "_60014_", "_60015_", "_60016_", "_60017_",
   "_60018_", "_60019_", "_60020_", "_60021_", "_60069_", "_60070_", "_60071_", "_60090_",
-  "hold7979"]
+  "_52009_", "_60009_", "hold7393", "hold7596", "rebuffer3448", "rebuffer8486",
+  "u_slot_lru.wanted$_SDFF_PP0_"]
 reason = "the functional ECO of the rule tracker, made on the routed base layout; removed, added and shifted cells as listed above"
 
 # At most 300 cells added, moved or resized per engine, split so that the sum holds.

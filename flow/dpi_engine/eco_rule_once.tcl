@@ -69,8 +69,10 @@ proc net_signature {net} {
 }
 
 set original {}
+set original_place {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
+  dict set original_place [$inst getName] [$inst getLocation]
 }
 
 set routed {}
@@ -360,6 +362,29 @@ proc resized_cells {} {
   }
   return $cells
 }
+
+# Repair resizes more cells than the failing paths need, and each resize
+# counts against the ECO's budget. A resize is taken back where the cell
+# still stands where it stood and the old master is no wider, so that it fits
+# its place, and where setup stays met and hold keeps repair's margin without it.
+set taken_back 0
+foreach inst [resized_cells] {
+  set name [$inst getName]
+  set current [$inst getMaster]
+  set old [[ord::get_db] findMaster [dict get $original $name]]
+  if {[$inst getLocation] ne [dict get $original_place $name] || [$old getWidth] > [$current getWidth]} {
+    continue
+  }
+  $inst swapMaster $old
+  if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(ROUTED_HOLD_MARGIN)} {
+    $inst swapMaster $current
+  } else {
+    incr taken_back
+  }
+}
+puts "eco: $taken_back resizes taken back"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set resized [resized_cells]
 puts "eco: [llength $resized] cells resized in place"

@@ -14,6 +14,10 @@ MARGIN = 1.080
 
 UTILIZATION = 0.48
 GROWTH = 0.15
+
+# The outline was frozen with the RTL at this core side. Later netlists are held to it, and the
+# side that the estimate below would give is written beside the plan.
+FROZEN_SIDE = 162.0
 HOLD_BUFFERS_PER_SRAM_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 TAP = "TAPCELL_ASAP7_75t_R"
@@ -151,7 +155,9 @@ def main():
     for _ in range(4):
         taps = (side / ROW) * (side / TAP_DISTANCE + 2) * area(TAP)
         side = math.sqrt((placed_logic + taps + macro_area) / UTILIZATION)
-    side = snap_up(side, GRID)
+    estimate = snap_up(side, GRID)
+    side = FROZEN_SIDE
+    taps = (side / ROW) * (side / TAP_DISTANCE + 2) * area(TAP)
     low = MARGIN
     high = MARGIN + side
     die = side + 2 * MARGIN
@@ -231,7 +237,8 @@ def main():
         f"cells at routing           {placed_logic:10.1f} um2",
         f"taps                       {taps:10.1f} um2",
         f"macro area                 {macro_area:10.1f} um2",
-        f"core side                  {side:10.3f} um",
+        f"core side at {UTILIZATION * 100:.0f}%          {estimate:10.3f} um",
+        f"core side, frozen          {side:10.3f} um",
         f"die side                   {die:10.3f} um",
         f"utilization at routing     {100 * (placed_logic + taps + macro_area) / core_area:10.1f} %",
         f"utilization as synthesized {100 * (logic_area + scan_area + taps + macro_area) / core_area:10.1f} %",
