@@ -580,3 +580,123 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 58 of 289 windows, LVS clean
      - as R36
      - `release sign-off <release.rst>`_
+   * - R51
+     - engine
+     - 19238f9
+     - make engine-route to GDS on 8 threads, from the repaired RTL
+     - +25.9 (router's timer)
+     - 0
+     - +12.5 ps (router's timer)
+     - none
+     - 0 at detailed route
+     - die 165.24 um square, one grid step over the frozen outline (found by R56)
+     - `RTL repairs <repair.rst>`_
+   * - R52
+     - cluster
+     - uncommitted form of 19238f9
+     - routed; victim checked in the cycle the answer arrives, engine selected before the compare
+     - +0.6 after routed repair (-11.1 before)
+     - 0
+     - +13.3 ps
+     - none
+     - 0
+     - -
+     - `RTL repairs <repair.rst>`_
+   * - R53
+     - cluster
+     - uncommitted form of 19238f9
+     - routed; slot map read on every answer
+     - -22.5 at ``ctx_cmd_slot``
+     - -262.4 before routed repair
+     - +13.9 ps
+     - none
+     - 0
+     - -
+     - `RTL repairs <repair.rst>`_
+   * - R54
+     - cluster
+     - 19238f9
+     - make cluster-route to GDS on 8 threads; conflicts compared per engine, command 1 set up on
+       every answer
+     - +24.5 (router's timer)
+     - 0
+     - +11.5 ps
+     - none
+     - 0
+     - on the engine of R51, so 695.952 um wide
+     - `RTL repairs <repair.rst>`_
+   * - R55
+     - engine ECO, cluster ECO
+     - 19238f9
+     - make eco: the ECO script on R51 (196 cells added, 32 removed, 18 resized), and the ECO
+       cluster on R54 with its views
+     - +25.9 (router's timer; -20.7 before repair)
+     - 0
+     - +12.5 ps
+     - none
+     - 0
+     - as R51 and R54
+     - `RTL repairs <repair.rst>`_
+   * - R56
+     - engine
+     - 19238f9 (layout R51)
+     - make's rule for the engine's verdict, whole sign-off run on 7 cores: SIGNOFF FAIL on one goal,
+       die_area_um2 27,304 against 26,949; every other check passed (20.3 min, 16.99 GiB)
+     - +21.2
+     - 0
+     - +13.1 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 27,304 um2 die
+     - `RTL repairs <repair.rst>`_
+   * - R57
+     - engine ECO
+     - 19238f9 (layout R55)
+     - as R56, beside it: the frozen check failed on exceptions that named cells of the release
+       1.0 layout; stopped after 12 minutes. A second run with the exceptions of a523e29 passed
+       frozen, slack and LVS and was stopped when R56 showed the outline fault
+     - slack check passed
+     - 0
+     - -
+     - -
+     - LVS clean
+     - -
+     - `RTL repairs <repair.rst>`_
+   * - R58
+     - engine, cluster, both revisions
+     - 6bae0e9
+     - make signoff-layouts on 8 threads: engine held to the frozen 164.16 um outline, cluster
+       691.632 um; the ECO took back 23 of its 41 resizes
+     - engine +17.0, cluster +22.0, ECO engine +17.6 (router's timer)
+     - 0
+     - +14.6, +11.1, +13.0 ps (router's timer)
+     - none
+     - 0 at detailed route
+     - engine 45.6% of its core routed
+     - `RTL repairs <repair.rst>`_
+   * - R59
+     - engine
+     - 6bae0e9 (layout R58)
+     - make signoff, one whole run at a time: SIGNOFF PASS (28 checks), 19.1 min on 7 cores, peak
+       16.96 GiB; gate-level 24 of 24, mutants 27 of 30 and 19 of 20
+     - +18.7
+     - 0
+     - +13.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 53,278 cells placed, 45.6% of the core
+     - `RTL repairs <repair.rst>`_
+   * - R60
+     - engine ECO
+     - 6bae0e9 (layout R58)
+     - as R59, after it: SIGNOFF FAIL on electrical alone, slew 0.3348 ns at
+       ``u_rule_tracker.fired[0]/SI`` from ``hold7640`` (bar 0.32 ns at SS), a slew repair that the
+       ECO script's take-back had undone; 19.6 min, peak 21.37 GiB
+     - +22.5
+     - 0
+     - +12.3 ps at FF
+     - none
+     - 0, LVS clean
+     - 207 added, 18 resized, 7 moved (goals passed)
+     - `RTL repairs <repair.rst>`_
+

@@ -36,19 +36,19 @@ dpi_cluster_eco,wire_length_um,714752
 dpi_engine,bench_engine_duty_pct,100
 dpi_engine,bench_workload_end_ns,3887.8
 dpi_engine,bench_workload_start_ns,2038
-dpi_engine,cell_area_um2,7295.98
+dpi_engine,cell_area_um2,7346.48
 dpi_engine,core_area_um2,26244
 dpi_engine,die_area_um2,26948.5
-dpi_engine,excepted_endpoints,7436
+dpi_engine,excepted_endpoints,7500
 dpi_engine,exceptions,22
-dpi_engine,hold_slack_ns,0.009901
+dpi_engine,hold_slack_ns,0.013411
 dpi_engine,max_delays_ns,0.909
 dpi_engine,period_ns,0.909
-dpi_engine,power_mw,36.6328
-dpi_engine,setup_slack_ns,0.032092
-dpi_engine,synth_cells,45055
-dpi_engine,timed_endpoints,28350
-dpi_engine,wire_length_um,489966
+dpi_engine,power_mw,36.5741
+dpi_engine,setup_slack_ns,0.018726
+dpi_engine,synth_cells,45992
+dpi_engine,timed_endpoints,28422
+dpi_engine,wire_length_um,516197
 dpi_engine_eco,bench_engine_duty_pct,100
 dpi_engine_eco,bench_workload_end_ns,3887.8
 dpi_engine_eco,bench_workload_start_ns,2038

@@ -1,0 +1,225 @@
+RTL repairs after release 1.0
+=============================
+
+Commit 19238f9 repairs five faults in units that both revisions share, in the ring node,
+``engine_registers``, ``slot_lru``, ``context_store`` and ``swap_control``. Each has a test that
+failed on the RTL of release 1.0 and passes now. Every layout of both revisions was then built
+again from the new RTL, and each level signed off again.
+
+Faults and tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Fault
+     - Test
+     - Before (release 1.0 RTL)
+     - After (19238f9)
+   * - An error reply for a command that meets a core reset carried the data word of the node's
+       last command. Through node 7 the later engines wrote that word as their own.
+     - engine ``ring_resets`` (48 placements of a core reset against a class table write) and a
+       data-word check in engine ``resets``; cluster ``resets``, tracker writes through node 7
+       with the reset swept over 168 placements
+     - engine: 11 of 48 fail (``answered with error and data word 11110003, expected the word
+       sent, 22220003``); cluster: 61 of 168 fail, engines 1 to 3 read the older word
+     - pass
+   * - A core reset dropped the acknowledge and rewrote ``core_reply_error`` while the ring side
+       could still act on the acknowledge.
+     - engine ``reply_hold`` (a core reset 2 to 6.2 ns after the acknowledge), and its assertion
+       on the node's reply flops, built with ``ENGINE_PROBES`` by ``make checks``
+     - the reply check fails at 4.8 ns; the assertion fires (``ring node reply not held``), also
+       through the ``reply_hold`` check's file list with the old ring node
+     - pass (``checks/reply_hold``)
+   * - A tracker write between E2 and E3 gave one lane group the old A and B with the new limit.
+     - engine ``tracker_writes``: 24 writes of a limit with matchers that never match, against
+       back-to-back traffic
+     - rule 5 fires in 14 of 24 writes
+     - no hit
+   * - Command 0 was answered at edge X+3, and at X+5 with a beat for the named slot on X+1.
+     - engine ``victim_answer``: the answer's edge and slot with no beat, a beat on X-1, X and X+1,
+       and a command 1 on X-1
+     - X+3, X+5, X+4, X+3, X+3
+     - X+2, X+4, X+3, X+2, X+2, never naming the held slot
+   * - A miss held the payload stream 22 cycles and each refusal added 6.
+     - cluster ``latency``: the hit of byte 1 of a missing one-beat packet, with 0, 1 and 2
+       refusals, and 80 one-beat packets that all miss
+     - hits at edges 30, 36 and 42; 22.0 cycles a packet
+     - edges 26, 30 and 34; at most 19 cycles a packet
+
+The runs were made in the simulator through ``signoff run --only design,bench`` on both revisions
+of both levels (all runs pass at 19238f9), and on the old RTL in a separate checkout. The
+engine-level tests come from the engine testbench's author, the cluster tests from the cluster
+testbench's, neither of them the RTL's.
+
+The victim answer needed one departure from the port rule of the Interface. An answer registered
+on edge X+1 can't see a beat that the input flop takes on the same edge, so ``in_valid`` and
+``in_slot`` also feed the answer's check and the ``pinned`` register. The engine met timing with
+it (R51), and the Interface names the two ports as exceptions. A beat for the named slot on X or
+X+1 delays the answer by one or two cycles, which the Specification's Decisions now state.
+
+Layouts
+-------
+
+R51, R54 and R55 were built by make from the content of commit 19238f9, R52 and R53 from earlier
+forms of ``swap_control``, all on 8 threads. The engine's worst path is
+now in ``slot_lru``, from the group registers through the last tree step to
+``ctx_victim_valid``, and the cluster's from the engines' ``ctx_victim_slot`` outputs through
+``swap_control``'s victim check.
+
+.. list-table:: Slack on the router's timer after routed repair, worst over both corners
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - R51
+     - engine, 19238f9 RTL
+     - +25.9
+     - +12.5
+     - -96.7 before repair after the tree, on ``u_slot_lru.ctx_victim_valid``
+   * - R52
+     - cluster, first form of the check (uncommitted)
+     - +0.6
+     - +13.3
+     - -11.1 before routed repair, from ``u_engine3/ctx_victim_slot`` through the 4:1 engine
+       select, the conflict compare and ``take`` to the slot map's ``ce_in``
+   * - R53
+     - cluster, slot map read on every answer (uncommitted)
+     - -22.5
+     - +13.9
+     - the same path now ends at ``ctx_cmd_slot``, whose load depended on the refusal
+   * - R54
+     - cluster, 19238f9 RTL
+     - +24.5
+     - +11.5
+     - conflicts compared per engine before the select, command 1 set up on every answer
+   * - R55
+     - ECO engine and ECO cluster, 19238f9
+     - +25.9
+     - +12.5
+     - the ECO script added 196 cells and removed 32, resized 18 in place; -20.7 before repair
+
+   * - R58
+     - all four, 6bae0e9
+     - engine +17.0, cluster +22.0, ECO engine +17.6
+     - +14.6, +11.1, +13.0
+     - engine held to its frozen outline; the ECO took back 23 of its 41 resizes
+
+The path of R52, with the engine's clock-to-output and the wire across the cluster::
+
+  u_engine3/ctx_victim_slot[0] (dpi_engine)       710.1
+  rebuffer12982/Y (INVx11_ASAP7_75t_SL)           818.1
+  _12207_/Y (AO221x2_ASAP7_75t_SL)                932.7   engine select
+  _12295_/Y (OR5x1_ASAP7_75t_SL)                 1124.8   conflict
+  u_swap_control.u_slot_map.u_macro/ce_in        1288.8   required 1289.4, slack +0.6
+
+Outline
+-------
+
+The first whole run of the base engine on these layouts (R56) failed one goal::
+
+  FAIL  goals        1 of 2 items passed, 0 s
+          fail die_area_um2: 27304 (at most 26949)
+
+``flow/dpi_engine/floorplan.py`` derived the outline from the synthesized netlist, and the repaired
+RTL's 45,992 cells (45,013 before) took the core side one grid step up, from 162.00 to 163.08 um, so
+R51 was 165.24 um square and R54 695.952 um wide. The outline was frozen with the RTL, so the script
+now holds every netlist to the frozen side and reports the side that its estimate would give::
+
+  core side at 48%             163.080 um
+  core side, frozen             162.000 um
+  die side                      164.160 um
+  utilization at routing           48.3 %
+
+The estimate adds 15% of growth to routing. The engine of R58 fills 45.6% of its core once routed
+(check ``utilization_engine``), within the 48% of the specification, and the cluster is back at
+691.632 by 345.870 um. R56 passed every other check, with setup +21.2 ps, hold +13.1 ps, 36.69 mW,
+gate-level simulation 24 of 24 and the mutants' bars.
+
+ECO resizes
+-----------
+
+The ECO engine's run R57 failed the frozen check, whose exceptions named the 16 removed hold muxes
+and 7 shifted cells of the release-1.0 layout. ``scripts/eco_changes.py`` now lists the removed and
+moved cells from the base and ECO DEFs, and the configuration takes its list. On the R58 base the
+ECO's repair mended -15.3 ps on the tracker loop (``u_context_store.staging[15]`` to
+``u_rule_tracker.e4_fire[49]``, through the lane-fire gate ``_83539_`` at 108.9 ps of slew) by
+resizing 41 cells, one over the ECO's goal of 40::
+
+  Iter | Removed | Resized | Inserted | ... | WNS     | TNS   | Viol
+     0 |       0 |       0 |        0 | ... | -15.336 | -16.1 |    2
+    1c |       0 |      39 |        0 | ... |   0.445 | -19.0 |    8
+ final |       0 |      41 |        0 | ... |  10.568 |   0.0 |    0
+
+Fourteen of them were down-sizes and sixteen changes of threshold voltage, many on side loads that
+the worst path did not need. The script now takes back each resize whose cell keeps its place and
+whose old master is no wider, where setup stays met and hold keeps repair's 5 ps margin: 23 were
+taken back, leaving 18, with setup +6.0 ps on global-route parasitics and +17.6 ps once routed. The
+ECO adds 207 cells, removes 32, resizes 18 and shifts 7.
+
+Sign-off
+--------
+
+The runs of ``make signoff`` on the R58 layouts follow, one whole sign-off at a time
+(``SIGNOFF_AT_ONCE=1``), with the checks of both revisions beside the cluster run.
+
+The base engine, R59 at commit 6bae0e9 (19.1 min on 7 cores, peak 16.96 GiB)::
+
+  PASS  slack        36 of 36 items passed, 320 s
+  PASS  coverage     3 of 3 items passed, 500 s
+  PASS  ir           2 of 2 items passed, 995 s
+  PASS  gatesim      24 of 24 items passed, 1012 s
+  PASS  drc          3 of 3 items passed, 1024 s
+  PASS  mutants      2 of 2 items passed, 1140 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS dpi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R36)
+     - Repaired (R59)
+   * - setup, SS
+     - +32.1 ps
+     - +18.7 ps
+   * - hold, FF / TT / SS
+     - +9.9 / +16.5 / +28.6 ps
+     - +13.4 / +22.8 / +34.9 ps
+   * - scan shift setup, SS
+     - +74.4 ps
+     - +68.2 ps
+   * - synthesized cells, registers
+     - 45,013, 6,535
+     - 45,939 logic cells of 45,992, 6,545 registers
+   * - placed and routed cells
+     - 52,958
+     - 53,278
+   * - utilization of the core
+     - 45.4%
+     - 45.6%
+   * - power, TT, workload
+     - 36.2 mW
+     - 36.57 mW
+   * - IR drop VDD, VSS
+     - 0.49%, 0.51%
+     - 0.43%, 0.48%
+   * - port register skew
+     - 9.0 ps
+     - 15.7 ps
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.8%, 99.3%
+     - 99.7%, 98.1%
+
+The survivors are those of release 1.0 in kind: two stuck-at faults in the pin comparison that
+loads ``u_slot_lru.pinned``, one in a rank comparison of the victim search, and ``u_ring.armed``
+stuck at 1. The uncovered lines and branches are the evict's wait step and the swap sequence's
+default state in ``context_store`` (lines 112, 113 and 118), which the engine's bench does not
+reach now that the evict starts at once when no flow change is in flight.
