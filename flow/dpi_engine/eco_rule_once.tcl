@@ -335,22 +335,6 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -through [get_nets eco_rule_once_*_wire] -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -through [get_nets eco_rule_once_*_wire] -digits 1
 
-# repairs, on global-route parasitics
-global_route -start_incremental
-set before [llength [$block getInsts]]
-repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
-if {[info exists ::env(ROUTER_HOOKS)]} {
-  source $::env(ROUTER_HOOKS)/eco_repair.tcl
-} else {
-  repair_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN)
-}
-legalize
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "eco: after repair, [expr {[llength [$block getInsts]] - $before}] more cells"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # cells of the base layout whose master changed
 proc resized_cells {} {
   set cells {}
@@ -363,20 +347,46 @@ proc resized_cells {} {
   return $cells
 }
 
-# Repair resizes more cells than the failing paths need, and each resize
-# counts against the ECO's budget. A resize is taken back where the cell
+# repairs, on global-route parasitics
+global_route -start_incremental
+set before [llength [$block getInsts]]
+repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
+set slew_resized [lmap inst [resized_cells] {$inst getName}]
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)/eco_repair.tcl
+} else {
+  repair_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: after repair, [expr {[llength [$block getInsts]] - $before}] more cells"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Timing repair resizes more cells than the failing paths need, and each
+# resize counts against the ECO's budget. One is taken back where the cell
 # still stands where it stood and the old master is no wider, so that it fits
-# its place, and where setup stays met and hold keeps repair's margin without it.
+# its place, and where setup stays met, hold keeps repair's margin and no
+# slew, load or fanout limit is newly broken without it. The resizes of the
+# slew repair before it stay.
+set limits_broken [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
 set taken_back 0
 foreach inst [resized_cells] {
   set name [$inst getName]
   set current [$inst getMaster]
   set old [[ord::get_db] findMaster [dict get $original $name]]
-  if {[$inst getLocation] ne [dict get $original_place $name] || [$old getWidth] > [$current getWidth]} {
+  if {$name in $slew_resized || [$inst getLocation] ne [dict get $original_place $name]
+      || [$old getWidth] > [$current getWidth]} {
     continue
   }
   $inst swapMaster $old
-  if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(ROUTED_HOLD_MARGIN)} {
+  set broken [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(ROUTED_HOLD_MARGIN)
+      || [lindex $broken 0] > [lindex $limits_broken 0] || [lindex $broken 1] > [lindex $limits_broken 1]
+      || [lindex $broken 2] > [lindex $limits_broken 2]} {
     $inst swapMaster $current
   } else {
     incr taken_back
