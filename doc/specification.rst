@@ -604,9 +604,10 @@ The base design's ``active_spare`` register held the running flow's spare bits f
      -
 
 The sign-off's frozen check counts the changes in the final database against the base one. Repair added 11 buffers to the 196
-cells above, so 207 cells are added and 32 removed. Repair resized 41 cells in place. The script then takes back each resize
-whose cell keeps its place and whose old master is no wider, where setup and hold stay met without it, which left 18. The
-legalizer shifted seven cells. The wiring of 526 nets changed.
+cells above, so 207 cells are added and 32 removed. Repair resized 41 cells in place. The script keeps the slew repair's resizes
+and takes back each of the timing repair's whose cell keeps its place and whose old master is no wider, where setup and hold
+stay met and no electrical limit is newly broken without it, which left 20. The legalizer shifted seven cells. The wiring of 526
+nets changed.
 
 The ECO is a script on the routed base database (``flow/dpi_engine/eco_rule_once.tcl``). It adds the cells and wires them by
 the registers' names, places them among the tracker's report flops and legalizes them with every other cell locked, repairs only

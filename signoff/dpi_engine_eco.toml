@@ -104,7 +104,7 @@ reason = "tied to the engine's number at the cluster"
 # the places of the base cells stay as they were. It removes the active_spare
 # register and its 16 hold muxes and hangs the 16 fired flops on existing
 # clock leaves, in the active_spare flops' places in the scan chains. Repair
-# resized 18 cells in place and added 11, and the placer shifted seven cells.
+# resized 20 cells in place and added 11, and the placer shifted seven cells.
 [frozen]
 start = "build/dpi_engine/results/asap7/dpi_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
