@@ -235,6 +235,43 @@ to the same DEF. Every check passed and every check that must fail failed, in bo
      - 45.4%, 6,535 of 6,535
      - 45.4%, 6,535 of 6,535
 
+Repaired RTL (C7, C8)
+---------------------
+
+On the layouts of the repaired RTL, ``make signoff`` ran the checks of the base revision beside
+the base cluster's run at commit 6bae0e9 (C7, R58 layouts), and ``make checks
+CHECK_REVISION=eco`` ran again at commit d314120 on the ECO layouts rebuilt by the mended ECO
+script (C8). Both ended with ``checks on the final layouts: 0 not as expected``, every check that
+must fail failing. The new check ``reply_hold`` runs the engine testbench's ``reply_hold`` run
+around the RTL with the ring node's probes, and passes in both revisions. Its file list with the
+ring node of release 1.0 fails, with the reply check and the assertion
+(``ring node reply not held``) both firing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (C7)
+     - ECO (C8)
+   * - flat setup on ``clk``, SS
+     - +7.7 ps (``u_engine0/u_hit_queue.hit_rule[1]``)
+     - +10.2 ps
+   * - flat hold on ``ring_clk`` and ``clk``, FF
+     - +12.0 ps, +14.6 ps
+     - +12.0 ps, +12.9 ps (a fired flop's scan input)
+   * - worst port register from the mean, ``clk`` at SS and FF
+     - 16.9 ps, 19.0 ps (bar 45.5 ps)
+     - 17.4 ps, 19.3 ps
+   * - SLVT share, engine and cluster
+     - 5.5%, 13.7% (bar 28%)
+     - 5.4%, 13.7%
+   * - engine utilization, scan flops shifted in the engine and the cluster
+     - 45.6%, 6,545 and 28,485, all of them
+     - 45.6%, 6,545 and 28,485
+   * - M7 reservation
+     - 3,616 of 10,807 tracks (33.5%) in 16 bands, none taken
+     - as the base
+
 Not checked
 -----------
 
