@@ -266,10 +266,9 @@ checks-summary:
 SIGNOFF_LEVELS := dpi_engine dpi_cluster
 SIGNOFF_VERDICTS = $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)/verdict.txt)
 # An engine run peaked at 24 GiB and a cluster run at 30 GiB (35 GiB in use on
-# the machine), against 47 GiB: the engines go side by side on 7 cores each,
-# and the clusters one at a time on 14, never beside an engine. Engines take
-# the lock shared and clusters take it alone, so a cluster whose own engine
-# has passed still waits for the other engine's run to end.
+# the machine), against 47 GiB, so one whole run goes at a time: the engines on
+# 7 cores each, the clusters on 14. Engines take the lock shared and clusters
+# take it alone, so a cluster never runs beside an engine.
 SIGNOFF_CORES := 7
 SIGNOFF_CASES = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tests/cases/*.hex $(PROJECT)/tests/cases/eco/*.hex)))
 SIGNOFF_CLUSTER_CORES := 14
@@ -304,12 +303,12 @@ $(BUILD)/signoff/dpi_cluster/verdict.txt: $(addprefix $(CLUSTER_RESULTS)/6_final
 	$(call signoff_level,dpi_cluster,$(SIGNOFF_CLUSTER_CORES),cluster,$(patsubst $(PROJECT)/%,%,$(BUILD))/signoff/dpi_engine/report.json)
 
 # Layouts first, one step at a time at the flow's fixed thread count. Then
-# both engine runs side by side, and then the clusters in turn, each only when
+# the engine runs and the cluster runs, one at a time, each cluster only when
 # its own engine has passed. The project's checks of both revisions go beside
 # the cluster runs, one revision after the other: they read only the layouts
 # and take 2 threads and 2.8 GiB, while a cluster run keeps two to five cores
 # busy for most of its time and stays under 35 GiB in use.
-SIGNOFF_AT_ONCE := 2
+SIGNOFF_AT_ONCE := 1
 SIGNOFF_ENGINES = $(filter dpi_engine%,$(SIGNOFF_LEVELS))
 SIGNOFF_CLUSTERS = $(filter dpi_cluster%,$(SIGNOFF_LEVELS))
 
