@@ -408,8 +408,8 @@ drop. The macros are empty cells in the handed-off GDS, so the chip's layout mer
 Known limitations
 -----------------
 
-* Every miss holds the payload stream for about 18 cycles while its swap runs, and a refused victim adds 4 cycles. Traffic in
-  which every packet misses runs well below the payload port's rate.
+* Every miss holds the payload stream for 18 cycles while its swap runs, and a refused victim adds 4 cycles. Traffic in which
+  every packet misses runs at one packet per 18 cycles plus its beats, well below the payload port's rate.
 * Hits of different engines leave in a free order. Hits of one flow stay in order, because a miss waits until no hit of its flow
   is left in the cluster's hit buffers, so a long low ``hit_ready`` also delays misses.
 * Beats that break the packet rules in the Interface are acknowledged, dropped and counted, and are not reported otherwise.
