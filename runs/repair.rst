@@ -46,7 +46,7 @@ Faults and tests
      - cluster ``latency``: the hit of byte 1 of a missing one-beat packet, with 0, 1 and 2
        refusals, and 80 one-beat packets that all miss
      - hits at edges 30, 36 and 42; 22.0 cycles a packet
-     - edges 26, 30 and 34; at most 19 cycles a packet
+     - edges 26, 30 and 34; 18.0 cycles a packet (71 packets in 1,278 cycles)
 
 The runs were made in the simulator through ``signoff run --only design,bench`` on both revisions
 of both levels (all runs pass at 19238f9), and on the old RTL in a separate checkout. The
