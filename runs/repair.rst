@@ -40,8 +40,8 @@ Faults and tests
    * - Command 0 was answered at edge X+3, and at X+5 with a beat for the named slot on X+1.
      - engine ``victim_answer``: the answer's edge and slot with no beat, a beat on X-1, X and X+1,
        and a command 1 on X-1
-     - X+3, X+5, X+4, X+3, X+3
-     - X+2, X+4, X+3, X+2, X+2, never naming the held slot
+     - X+3, X+3, X+4, X+5, X+3
+     - X+2, X+2, X+3, X+4, X+2, never naming the held slot
    * - A miss held the payload stream 22 cycles and each refusal added 6.
      - cluster ``latency``: the hit of byte 1 of a missing one-beat packet, with 0, 1 and 2
        refusals, and 80 one-beat packets that all miss
@@ -49,9 +49,7 @@ Faults and tests
      - edges 26, 30 and 34; 18.0 cycles a packet (71 packets in 1,278 cycles)
 
 The runs were made in the simulator through ``signoff run --only design,bench`` on both revisions
-of both levels (all runs pass at 19238f9), and on the old RTL in a separate checkout. The
-engine-level tests come from the engine testbench's author, the cluster tests from the cluster
-testbench's, neither of them the RTL's.
+of both levels (all runs pass at 19238f9), and on the old RTL in a separate checkout.
 
 The victim answer needed one departure from the port rule of the Interface. An answer registered
 on edge X+1 can't see a beat that the input flop takes on the same edge, so ``in_valid`` and
@@ -63,10 +61,10 @@ Layouts
 -------
 
 R51, R54 and R55 were built by make from the content of commit 19238f9, R52 and R53 from earlier
-forms of ``swap_control``, all on 8 threads. The engine's worst path is
-now in ``slot_lru``, from the group registers through the last tree step to
-``ctx_victim_valid``, and the cluster's from the engines' ``ctx_victim_slot`` outputs through
-``swap_control``'s victim check.
+forms of ``swap_control``, all on 8 threads. The engine's repair after the tree started from
+paths in ``slot_lru``, from the group registers through the last tree step to
+``ctx_victim_valid`` (-96.7 ps), and the cluster's worst paths ran from the engines'
+``ctx_victim_slot`` outputs through ``swap_control``'s victim check.
 
 .. list-table:: Slack on the router's timer after routed repair, worst over both corners
    :header-rows: 1
