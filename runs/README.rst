@@ -699,4 +699,16 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0, LVS clean
      - 207 added, 18 resized, 7 moved (goals passed)
      - `RTL repairs <repair.rst>`_
+   * - R61
+     - cluster
+     - 6bae0e9 (layout R58, engine R59)
+     - make signoff, alone, on 14 cores: SIGNOFF PASS (29 checks), 107.5 min, peak 28.49 GiB;
+       gate-level 24 of 24, mutants 27 of 30 and 17 of 20, latency 12 cycles
+     - +21.2
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - 19,115 cells of its own routed, 181.35 mW with its engines
+     - `RTL repairs <repair.rst>`_
 

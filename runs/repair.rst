@@ -221,3 +221,55 @@ loads ``u_slot_lru.pinned``, one in a rank comparison of the victim search, and 
 stuck at 1. The uncovered lines and branches are the evict's wait step and the swap sequence's
 default state in ``context_store`` (lines 112, 113 and 118), which the engine's bench does not
 reach now that the evict starts at once when no flow change is in flight.
+
+The base cluster, R61 at commit 6bae0e9, on the engine's report of R59 (107.5 min on 14 cores,
+peak 28.49 GiB, with C7 beside it)::
+
+  PASS  gatesim      24 of 24 items passed, 269 s
+  PASS  mutants      2 of 2 items passed, 658 s
+  PASS  slack        36 of 36 items passed, 2684 s
+  PASS  ir           2 of 2 items passed, 5795 s
+  PASS  routing      6 of 6 items passed, 6434 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS dpi_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R38)
+     - Repaired (R61)
+   * - setup, SS, engines timed by their views
+     - +27.3 ps
+     - +21.2 ps
+   * - hold, FF / TT / SS
+     - +9.0 / +19.1 / +37.1 ps
+     - +9.0 / +21.1 / +40.5 ps
+   * - scan shift setup, SS
+     - +297.9 ps
+     - +278.8 ps
+   * - cells of its own, routed
+     - 18,423
+     - 19,115 (9,121 logic cells synthesized, 2,305 registers)
+   * - power, TT, workload, with the four engines
+     - 179.8 mW
+     - 181.35 mW
+   * - IR drop VDD, VSS
+     - 1.13%, 1.11%
+     - 1.15%, 1.13%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 99.7%, 99.3%
+     - 99.7%, 99.3%
+   * - latency, engine duty
+     - 12 cycles, 100%
+     - 12 cycles, 100%
+
+Its survivors are a spare bit's restore mux in an engine's context store, bit 3 of a recent-beat
+slot in ``dispatch`` stuck at 1, an inverted clock at one hit-queue clock gate, an end-of-packet
+flag stuck at 1 in two engines' ingress, and a hit queue's send stuck at 1, none proved
+equivalent.
+

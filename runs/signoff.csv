@@ -3,19 +3,19 @@ dpi_cluster,bench_engine_duty_pct,100
 dpi_cluster,bench_max_latency_cycles,12
 dpi_cluster,bench_workload_end_ns,4848.6
 dpi_cluster,bench_workload_start_ns,2987
-dpi_cluster,cell_area_um2,2777.02
+dpi_cluster,cell_area_um2,2812.41
 dpi_cluster,core_area_um2,124183
 dpi_cluster,die_area_um2,239215
 dpi_cluster,excepted_endpoints,284
 dpi_cluster,exceptions,30
-dpi_cluster,hold_slack_ns,0.00903
+dpi_cluster,hold_slack_ns,0.008998
 dpi_cluster,max_delays_ns,0.909
 dpi_cluster,period_ns,0.909
-dpi_cluster,power_mw,179.825
-dpi_cluster,setup_slack_ns,0.027274
-dpi_cluster,synth_cells,9055
-dpi_cluster,timed_endpoints,14412
-dpi_cluster,wire_length_um,714752
+dpi_cluster,power_mw,181.348
+dpi_cluster,setup_slack_ns,0.021221
+dpi_cluster,synth_cells,9129
+dpi_cluster,timed_endpoints,14408
+dpi_cluster,wire_length_um,712913
 dpi_cluster_eco,bench_engine_duty_pct,100
 dpi_cluster_eco,bench_max_latency_cycles,12
 dpi_cluster_eco,bench_workload_end_ns,4848.6
