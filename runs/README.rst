@@ -711,4 +711,16 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 490 of 2,450 windows, LVS clean
      - 19,115 cells of its own routed, 181.35 mW with its engines
      - `RTL repairs <repair.rst>`_
+   * - R62
+     - engine ECO
+     - d314120 (layout of the mended ECO script on R58)
+     - make's rule for its verdict, alone, on 7 cores: SIGNOFF PASS (29 checks), 23.4 min, peak
+       21.45 GiB; gate-level 24 of 24, mutants 28 of 30 and 19 of 20
+     - +22.5
+     - 0
+     - +12.2 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 207 added, 20 resized, 7 moved, 32 removed
+     - `RTL repairs <repair.rst>`_
 

@@ -273,3 +273,17 @@ slot in ``dispatch`` stuck at 1, an inverted clock at one hit-queue clock gate, 
 flag stuck at 1 in two engines' ingress, and a hit queue's send stuck at 1, none proved
 equivalent.
 
+The ECO engine, R62 on the layout of the mended ECO script (commit d314120; 23.4 min on 7 cores,
+peak 21.45 GiB)::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed, 1388 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS dpi_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its setup slack is +22.5 ps at SS and its hold +12.2 ps at FF, 36.58 mW, IR drop 0.43% and 0.48%,
+45.6% of the core, 28 of 30 and 19 of 20 mutants (the survivors of R59 but the rank comparison),
+99.7% of lines and 98.1% of branches.
+

@@ -52,16 +52,16 @@ dpi_engine,wire_length_um,516197
 dpi_engine_eco,bench_engine_duty_pct,100
 dpi_engine_eco,bench_workload_end_ns,3887.8
 dpi_engine_eco,bench_workload_start_ns,2038
-dpi_engine_eco,cell_area_um2,7314.44
+dpi_engine_eco,cell_area_um2,7364.36
 dpi_engine_eco,core_area_um2,26244
 dpi_engine_eco,die_area_um2,26948.5
-dpi_engine_eco,excepted_endpoints,7436
+dpi_engine_eco,excepted_endpoints,7500
 dpi_engine_eco,exceptions,22
-dpi_engine_eco,hold_slack_ns,0.009421
+dpi_engine_eco,hold_slack_ns,0.012186
 dpi_engine_eco,max_delays_ns,0.909
 dpi_engine_eco,period_ns,0.909
-dpi_engine_eco,power_mw,36.6387
-dpi_engine_eco,setup_slack_ns,0.028269
-dpi_engine_eco,synth_cells,45074
-dpi_engine_eco,timed_endpoints,28350
-dpi_engine_eco,wire_length_um,495106
+dpi_engine_eco,power_mw,36.58
+dpi_engine_eco,setup_slack_ns,0.022505
+dpi_engine_eco,synth_cells,46310
+dpi_engine_eco,timed_endpoints,28422
+dpi_engine_eco,wire_length_um,520731
