@@ -713,7 +713,7 @@ of each run gives its paths, diagnosis and the fix that followed.
      - `RTL repairs <repair.rst>`_
    * - R62
      - engine ECO
-     - d314120 (layout of the mended ECO script on R58)
+     - 13bb408 (ECO layout from the script of d314120, on R58)
      - make's rule for its verdict, alone, on 7 cores: SIGNOFF PASS (29 checks), 23.4 min, peak
        21.45 GiB; gate-level 24 of 24, mutants 28 of 30 and 19 of 20
      - +22.5

@@ -273,8 +273,8 @@ slot in ``dispatch`` stuck at 1, an inverted clock at one hit-queue clock gate, 
 flag stuck at 1 in two engines' ingress, and a hit queue's send stuck at 1, none proved
 equivalent.
 
-The ECO engine, R62 on the layout of the mended ECO script (commit d314120; 23.4 min on 7 cores,
-peak 21.45 GiB)::
+The ECO engine, R62 at commit 13bb408 on the layout of the mended ECO script (d314120; 23.4 min on
+7 cores, peak 21.45 GiB)::
 
   PASS  electrical   13 of 13 items passed
   PASS  frozen       7 of 7 items passed
