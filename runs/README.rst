@@ -723,4 +723,16 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 58 of 289 windows, LVS clean
      - 207 added, 20 resized, 7 moved, 32 removed
      - `RTL repairs <repair.rst>`_
+   * - R63
+     - cluster ECO
+     - 5c0dd86 (layouts of R58 and the ECO of d314120, engine R62)
+     - make's rule for its verdict, alone, on 14 cores: SIGNOFF PASS (30 checks), 109.0 min, peak
+       33.21 GiB; mutants 28 of 30 and 17 of 20
+     - +21.2
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - 181.37 mW with its engines
+     - `RTL repairs <repair.rst>`_
 

@@ -287,3 +287,18 @@ Its setup slack is +22.5 ps at SS and its hold +12.2 ps at FF, 36.58 mW, IR drop
 45.6% of the core, 28 of 30 and 19 of 20 mutants (the survivors of R59 but the rank comparison),
 99.7% of lines and 98.1% of branches.
 
+The ECO cluster, R63 at commit 5c0dd86 on the ECO engine's report of R62 (109.0 min on 14 cores,
+peak 33.21 GiB)::
+
+  PASS  ir           2 of 2 items passed, 5685 s
+  PASS  routing      6 of 6 items passed, 6526 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS dpi_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +21.2 ps, hold +9.0 ps, 181.37 mW, IR drop 1.15% and 1.13%, 28 of 30 and 17 of 20 mutants,
+99.7% of lines and 99.3% of branches. All four levels of the repaired design have now passed in
+one build folder, and ``make handoff`` wrote the hand-off set's manifest there (58 files of 4
+levels). No release was declared in this session: the release bars (``signoff run --release``)
+were not applied.
+

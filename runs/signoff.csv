@@ -20,19 +20,19 @@ dpi_cluster_eco,bench_engine_duty_pct,100
 dpi_cluster_eco,bench_max_latency_cycles,12
 dpi_cluster_eco,bench_workload_end_ns,4848.6
 dpi_cluster_eco,bench_workload_start_ns,2987
-dpi_cluster_eco,cell_area_um2,2777.02
+dpi_cluster_eco,cell_area_um2,2812.41
 dpi_cluster_eco,core_area_um2,124183
 dpi_cluster_eco,die_area_um2,239215
 dpi_cluster_eco,excepted_endpoints,284
 dpi_cluster_eco,exceptions,30
-dpi_cluster_eco,hold_slack_ns,0.00903
+dpi_cluster_eco,hold_slack_ns,0.008998
 dpi_cluster_eco,max_delays_ns,0.909
 dpi_cluster_eco,period_ns,0.909
-dpi_cluster_eco,power_mw,179.846
-dpi_cluster_eco,setup_slack_ns,0.027274
-dpi_cluster_eco,synth_cells,9055
-dpi_cluster_eco,timed_endpoints,14412
-dpi_cluster_eco,wire_length_um,714752
+dpi_cluster_eco,power_mw,181.371
+dpi_cluster_eco,setup_slack_ns,0.021221
+dpi_cluster_eco,synth_cells,9129
+dpi_cluster_eco,timed_endpoints,14408
+dpi_cluster_eco,wire_length_um,712913
 dpi_engine,bench_engine_duty_pct,100
 dpi_engine,bench_workload_end_ns,3887.8
 dpi_engine,bench_workload_start_ns,2038
