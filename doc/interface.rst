@@ -410,17 +410,19 @@ Hit credits
    buffer of 4 hits for each engine, so the hit port's backpressure reaches the engine only through these credits and its beat credits.
 
 Swap commands
-   Command 0 is answered on ``ctx_victim_valid`` within 4 cycles. The engine never names a slot that has a beat in its input flop,
-   queue or pipeline, a context write pending, or a hit queued, and prefers an empty slot (one whose flow was closed, or never used
-   since reset) to the least recently used one. The cluster refuses a victim whose slot holds an open packet, a start-of-packet
-   lookup in flight, or a beat in the dispatch register or sent in the last two cycles: it sends command 1 for that slot and then
-   command 0 again. Command 1 also takes away an empty slot's preference until the engine next holds a beat for it, so a
-   refused empty slot is not named again at once. Command 1 for a slot that has a beat, a context write or a hit in the engine at
-   that moment leaves its preference as it is. Command 2 evicts the slot: once its context macros are free the engine sends the slot's context on ``ctx_out_``.
-   The cluster answers, at any later cycle, with the new context on ``ctx_in_``. Until both halves are written the engine issues no
-   lane group that changes flow, and groups of the flow in progress go on. One command 2 is outstanding at a time in each engine.
-   The cluster starts serving a miss only when none of the missing flow's hits waits in its hit buffers, because the flow may be
-   filled into another engine whose hits would then overtake the older ones.
+   Command 0 is answered on ``ctx_victim_valid`` within 4 cycles when the engine takes at most one beat from the command's edge
+   until the answer. Each beat for the slot that the search would name delays the answer by one or two cycles. The engine never
+   names a slot that has a beat in its input flop, queue or pipeline, a context write pending, or a hit queued, and prefers an empty
+   slot (one whose flow was closed, or never used since reset) to the least recently used one. The cluster refuses a victim whose
+   slot holds an open packet, a start-of-packet lookup in flight, or a beat in the dispatch register or sent in the last two cycles:
+   it sends command 1 for that slot and then command 0 again. Command 1 also takes away an empty slot's preference until the engine
+   next holds a beat for it, so a refused empty slot is not named again at once. Command 1 for a slot that has a beat, a context
+   write or a hit in the engine at that moment leaves its preference as it is. Command 2 evicts the slot: once its context macros
+   are free the engine sends the slot's context on ``ctx_out_``. The cluster answers, at any later cycle, with the new context on
+   ``ctx_in_``. Until both halves are written the engine issues no lane group that changes flow, and groups of the flow in progress
+   go on. One command 2 is outstanding at a time in each engine. The cluster starts serving a miss only when none of the missing
+   flow's hits waits in its hit buffers, because the flow may be filled into another engine whose hits would then overtake the older
+   ones.
 
 Context macro access
    On each context macro the incoming flow's half is read first and the outgoing flow's half written later. Half 0 is read in E0 and

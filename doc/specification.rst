@@ -340,16 +340,16 @@ first.
   again.
 * The staging read is issued once the victim is accepted, together with the incoming flow's busy mark, so it always precedes the
   victim's spill write.
-* Command 2 is sent once the busy marks have landed. The fill starts after both evicted halves have arrived, and the flow table
-  and slot map are written after the second fill half.
+* Command 2 is sent once the busy marks have landed. The fill starts after both evicted halves have arrived, and N's flow table
+  entry and the slot map are written after the second fill half.
 * ``swap_control`` asks the engine with the most free beat credits, and ties go to the lowest engine number. The message model
   lets it ask any engine, which covers every choice.
 * The engine answers command 0 in the cycle after it takes the command, which is two cycles after ``swap_control`` registers it,
   and counts a command 1 of the cycle before as already made for the refused slot. The age step that the same command 1 gives the
   other slots is counted only after that answer, so with saturated ages the next victim can differ from a strict least recently
   used order. After reset slot k has age k, so an idle engine names slot 63 first,
-  which lets a test aim at a known victim. A beat for the slot that the search would name, taken on the edge of the command or
-  the next, delays the answer by one or two cycles, until the search has seen its pin, and the answer then names another slot.
+  which lets a test aim at a known victim. Each beat for the slot that the search would name, taken from the edge of the command until
+  the answer, delays the answer by one or two cycles, until the search has seen its pin, and the answer then names another slot.
 * An engine with no group to issue keeps its open run in the window and tracker flops, and that slot stays pinned until the
   next flow change in the engine. The models write the open run back at once instead, which pins a slot for less time than the
   RTL does, so the RTL names a subset of the victims that the models allow.
