@@ -273,7 +273,8 @@ SIGNOFF_CORES := 7
 SIGNOFF_CASES = $(patsubst $(PROJECT)/%,%,$(sort $(wildcard $(PROJECT)/tests/cases/*.hex $(PROJECT)/tests/cases/eco/*.hex)))
 SIGNOFF_CLUSTER_CORES := 14
 
-# With SIGNOFF_RELEASE=1 every run applies the release bars, and a report is
+# With SIGNOFF_RELEASE=1 every run applies the release bars, which compare
+# the figures with runs/signoff.csv instead of writing it, and a report is
 # reused only if it was made at those bars: a release run stamps the
 # release's file as well as the plain one.
 SIGNOFF_RELEASE := 0
@@ -283,7 +284,7 @@ SIGNOFF_STAMP = $(BUILD)/signoff/$(1)$(if $(filter 1,$(SIGNOFF_RELEASE)),.releas
 # $(4) files that the run reads besides those its report lists;
 # a run passes only with SIGNOFF PASS, since OPEN leaves items pending
 define signoff_level
-	rm -f $@ && mkdir -p $(BUILD)/signoff
+	rm -f $@ && mkdir -p $(@D)
 	cd $(PROJECT) && if $(PYTHON) scripts/signoff_reuse.py check $(BUILD)/signoff/$(1)/report.json $(SIGNOFF_STAMP) \
 	  > $(BUILD)/signoff/$(1).reuse.log; then \
 	  cat $(BUILD)/signoff/$(1).reuse.log; \
@@ -292,7 +293,7 @@ define signoff_level
 	  $(PYTHON) scripts/signoff_reuse.py stamp signoff/$(1).toml $(SIGNOFF_STAMP) $(SIGNOFF_CASES) $(4) && \
 	  $(if $(filter 1,$(SIGNOFF_RELEASE)),cp $(SIGNOFF_STAMP) $(BUILD)/signoff/$(1).inputs.json &&) \
 	  flock $(if $(3),,-s) $(BUILD)/signoff/$(or $(3),cluster).lock $(PYTHON) scripts/measure.py --name $(1) --out $(BUILD)/signoff/$(1).usage.json -- \
-	    signoff run signoff/$(1).toml -j $(2) --record $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) --out $(BUILD)/signoff/$(1) \
+	    signoff run signoff/$(1).toml -j $(2) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record) --out $(BUILD)/signoff/$(1) \
 	    > $(BUILD)/signoff/$(1).log 2>&1; \
 	fi; \
 	grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -1 > $@.partial
