@@ -735,4 +735,39 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 490 of 2,450 windows, LVS clean
      - 181.37 mW with its engines
      - `RTL repairs <repair.rst>`_
+   * - R64
+     - engine, cluster, both revisions
+     - 7d8ace6
+     - make signoff-layouts on 8 threads in an empty build folder
+     - engine +17.0, cluster +22.0, ECO engine +17.6 (router's timer)
+     - 0
+     - as R58
+     - none
+     - 0 at detailed route
+     - as R58
+     - `RTL repairs <repair.rst>`_
+   * - R65
+     - engine
+     - 7d8ace6 (layout R64)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (29 checks, record 18 of 18), 27.8 min on
+       7 cores, peak 17.24 GiB; mutants 27 of 30 and 19 of 20
+     - +18.7
+     - 0
+     - +13.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 53,278 cells placed, 36.57 mW
+     - `RTL repairs <repair.rst>`_
+   * - R66
+     - cluster
+     - 7d8ace6 (layout R64, engine R65)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (30 checks, record 19 of 19), 102.9 min
+       on 14 cores, peak 28.44 GiB; mutants 27 of 30 and 17 of 20
+     - +21.2
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0, LVS clean
+     - 19,115 cells of its own, 181.35 mW with its engines
+     - `RTL repairs <repair.rst>`_
 

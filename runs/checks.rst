@@ -282,3 +282,12 @@ Not checked
   boundary. The specification asks for the balance but gives no figure of its own.
 * The cluster's figures rest on the fakeram macros' typical timing view and abstract, so the flat
   timing through them is an estimate.
+
+Release-bar layouts (C9)
+------------------------
+
+``make checks`` of both revisions ran at commit 7d8ace6 on the R64 layouts, beside the engine's
+run R65 (18.1 min, peak 2.78 GiB). Both ended with ``checks on the final layouts: 0 not as
+expected``, every check that must fail failing, and every figure equals C7's and C8's (flat setup
++7.7 and +10.2 ps, flat hold at FF +12.0 ps on ``ring_clk`` and +14.6 and +12.9 ps on ``clk``,
+port registers 19.0 and 19.3 ps from the mean, SLVT 5.5% or 5.4% and 13.7%).

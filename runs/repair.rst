@@ -302,3 +302,40 @@ one build folder, and ``make handoff`` wrote the hand-off set's manifest there (
 levels). No release was declared in this session: the release bars (``signoff run --release``)
 were not applied.
 
+
+Release bars
+------------
+
+At commit 7d8ace6, which holds the same RTL, constraints and scripts as the runs above, the
+layouts were built again in an empty build folder (R64), every worst slack of the router's timer
+equal to R58's (engine +17.0 ps, cluster +22.0 ps, ECO engine +17.6 ps). ``make signoff
+SIGNOFF_RELEASE=1`` then ran the base engine (R65) and the base cluster (R66) whole at the sign-off
+command's release bars (``signoff run --release``), which compare every main figure with
+``runs/signoff.csv`` instead of writing it. Both reports record ``release: true``::
+
+  PASS  mutants      2 of 2 items passed, 1660 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dpi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dpi_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The engine took 27.8 min on 7 cores (peak 17.24 GiB), with the clean-clone CI run of 7d8ace6
+beside it (8 passed). The cluster took 102.9 min on 14 cores (peak 28.44 GiB). Their figures
+equal R59's and R61's: engine setup +18.7 ps, hold +13.4 ps at FF, 36.57 mW, IR drop 0.48%,
+27 of 30 and 19 of 20 mutants, 99.7% of lines and 98.1% of branches; cluster setup +21.2 ps, hold
++9.0 ps at FF, 181.35 mW, IR drop 1.15%, 27 of 30 and 17 of 20 mutants. The project's checks of
+both revisions ran beside the engine's run (C9) and give the figures of C7 and C8.
+
+The ECO engine and the ECO cluster have not run at the release bars, so no release is declared.
+
+The engine's survivors, traced in the mutated netlist of a separate mutant run at -j 2, are not
+the holds that ``runs/engine_bench.rst`` (Survivors) names: mutant 2 takes the context save's
+second stage out of slot 43's pin, mutant 24 takes a hit waiting in the hit queue's physical
+entry 0 out of slot 60's pin, and mutant 30 drops the empty-slot preference from the last rank
+comparison of group 0 (slots 0 to 7). A trial in the ``lru`` run that requires a closed slot in
+each group of eight to be named before older used slots caught mutant 30 in a simulation of that
+mutant alone ("closed slot 0: victim 5, expected 0"). Trials aimed at mutants 2 and 24 were
+written but not simulated. None of these is in the bench yet, since a change to the engine's
+bench makes every level's report stale.
