@@ -267,10 +267,10 @@ packet was taken and with the first victim accepted.
    * - 11 to 13
      - the two halves arrive on ``ctx_out`` and are written over N's spill entry
    * - 14 to 16
-     - the staging register fills S over ``ctx_in``, half 0 then half 1
+     - the staging register fills S over ``ctx_in``, half 0 then half 1, and V's flow table entry (spilled to N's old entry) is
+       written in the first fill cycle
    * - 16
-     - the flow table (N resident in S, V spilled to N's old entry) and the slot map are written, while N's start of packet
-       holds the input register
+     - N's flow table entry (resident in S) and the slot map are written, while N's start of packet holds the input register
    * - 17
      - the start of packet of N repeats its flow table read
    * - 18
