@@ -164,7 +164,7 @@
      for (int b = 0; b < groups_before; b++) begin
        send_beat(other, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
      end
-@@ -1107,23 +1118,29 @@
+@@ -1180,23 +1191,29 @@
  
    // pattern runs
  
@@ -200,7 +200,7 @@
      drain();
    endtask
  
-@@ -1139,7 +1156,7 @@
+@@ -1212,7 +1229,7 @@
    endfunction
  
    // a pattern for every matcher, then every matcher's pattern in each lane position, whole and
@@ -209,7 +209,7 @@
    task automatic pattern_scan(input int slot, input int first_matcher, input int always_matcher,
                                input bit full_length, input bit rewrite_low);
      logic [7:0] bytes [$];
-@@ -1159,7 +1176,6 @@
+@@ -1232,7 +1249,6 @@
      for (int t = 0; t < tracker_total; t++) begin
        set_tracker(t, 1, always_matcher, first_matcher + t);
      end
@@ -217,7 +217,7 @@
      for (int t = 0; t < tracker_total; t++) begin
        int m;
        m = first_matcher + t;
-@@ -1167,18 +1183,19 @@
+@@ -1240,18 +1256,19 @@
          length = pattern_length[m];
          for (int broken = -1; broken < length; broken++) begin
            for (int align = 0; align < 4; align++) begin
@@ -239,7 +239,7 @@
      drain();
    endtask
  
-@@ -1249,11 +1266,12 @@
+@@ -1322,11 +1339,12 @@
  
    // tracker runs
  
@@ -253,7 +253,7 @@
          while (bytes.size() % 4 != align) begin
            bytes.push_back(8'h00);
          end
-@@ -1265,9 +1283,9 @@
+@@ -1338,9 +1356,9 @@
          repeat (6) begin
            bytes.push_back(8'h00);
          end
@@ -264,7 +264,7 @@
      drain();
    endtask
  
-@@ -1316,17 +1334,20 @@
+@@ -1389,17 +1407,20 @@
        distance_trials(11 + round, distances);
      end
  
@@ -292,7 +292,7 @@
      drain();
  
      // the longest limits, and the saturation of a tracker that never sees B
-@@ -1341,6 +1362,8 @@
+@@ -1414,6 +1435,8 @@
        bytes.push_back(8'h00);
      end
      bytes.push_back(8'h02);
@@ -301,7 +301,7 @@
      bytes.push_back(8'h01);
      repeat (32767) begin
        bytes.push_back(8'h00);
-@@ -1348,6 +1371,111 @@
+@@ -1421,6 +1444,111 @@
      bytes.push_back(8'h02);
      send_stream(15, bytes, 1'b1);
      drain();

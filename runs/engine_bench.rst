@@ -36,15 +36,19 @@ Runs
    * - ``victims``
      - Each of the 64 slots in turn is made the oldest and then pinned: by a beat taken from one
        cycle after to 14 cycles before command 0, by beats queued ahead of it, as the idle
-       engine's open run, by a hit held in the engine while the hit credits are withheld, and by
-       a pending fill. The victim must be the runner-up while the slot is pinned and the slot
-       itself afterwards. For slots 32 to 63 the slot 32 below is held as the open run and by a
-       queued hit, which must not block the answer.
+       engine's open run and then by that run's save, by a hit held in the engine while the hit
+       credits are withheld, and by a pending fill. The victim must be the runner-up while
+       the slot is pinned and the slot itself afterwards. Command 0 is taken 1 to 8 cycles after
+       the beat that saves the slot, with one beat for the runner-up two edges later, and must
+       still be answered within 4 cycles. The held hit is queued in six trials in a row, so that
+       it waits in each entry of the hit queue. For slots 32 to 63 the slot 32 below is held as
+       the open run and by a queued hit, which must not block the answer.
      - 1.5
    * - ``lru``
      - With the class table loaded after the reset: empty slots named oldest first, refusals by
-       command 1, the preference that a beat gives back to a refused empty slot, closed slots named
-       first until refused, and 80 rounds of least recently used order under start-of-packet
+       command 1, the preference that a beat gives back to a refused empty slot, a closed slot in
+       each of the 64 places named before every older used slot, closed slots named first until
+       refused, and 80 rounds of least recently used order under start-of-packet
        beats, command 1 and command 2.
      - 0.4
    * - ``patterns``
@@ -159,22 +163,61 @@ been made.
 Survivors
 ---------
 
-Mutants 1 and 21 (``slot_lru``, line 81) drop one hold entry from the registered pinned mask,
-and mutant 20 drops bit 5 of the named slot in one entry of the check that runs just before the
-answer. The answer to command 0 is checked again against the slots held in that cycle, so a slot
-that the mask misses is never named. The answer then waits while that hold lasts. The runs hold
-every slot for longer than 4 cycles as the open run, behind a queued hit, behind queued beats and
-with its fill pending, which would make the answer late, and they hold slot N - 32 the same ways
-while slot N is the victim. Neither fault shows, so the affected entries are holds that last only
-a cycle or two, and the answer stays within the 4 cycles that the Interface allows. No input can
-tell these mutants apart at the ports.
+The base engine's mutant check on the present RTL left four survivors, numbered as in its present
+draw, which differs from the draw of the table above. Each of the first three now fails a trial
+that was simulated on a copy of the RTL with that mutation alone, made by hand, and on the mutant
+check's own mutated netlist with the mutant selected. Every trial passes on the unchanged RTL of
+both revisions.
 
-Mutant 94 lets the engine's ring node carry out, after a short core reset, a request that it
-raised before the reset. The Interface says that commands complete with an error while the core
-is in reset, but not which outcome a command has when its handshake meets a core reset shorter
-than the ring synchronizer. A sweep of 3-cycle core resets across a tracker write showed the write
-applied after the reset on the unchanged RTL, which is correct when the request crosses after the
-reset ends, so the two outcomes can't be told apart at the ports. The sweep was removed.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run that fails, first error
+   * - 2
+     - ``slot_lru`` line 83, one slot comparison of the registered pinned mask stuck at 0: slot 43
+       loses the second stage of its context save
+     - ``victims``: "slot 43 saved 4 cycles before command 0: answered at edge X+5, later than X+4"
+   * - 24
+     - ``slot_lru`` line 83, the same for slot 60 and the hit queue's entry 0
+     - ``victims``: "command 0 not answered within 4 cycles", then "slot 60 with a hit queued: victim
+       -1, expected 61"
+   * - 30
+     - ``slot_lru`` line 118, group 0's last rank comparison loses the empty bit of slots 0 to 3
+     - ``lru``: "closed slot 0: victim 4, expected 0"
+   * - 96
+     - the ring node's ``armed`` stuck at 1
+     - none
+
+Mutant 2 drops a hold of one cycle. While the idle engine's open run is saved, the save's second
+stage is for one cycle the slot's only hold. The search then names the slot, the check against the
+present holds refuses it, and the answer comes a cycle late. That alone stays inside the 4 cycles
+that the Interface allows (section Swap commands), but a beat for the runner-up taken two edges
+after the command adds two more, and the answer at edge X+5 is late. On the unchanged RTL the
+answer names the runner-up a cycle before its beat. In mutant 24 a hit held in entry 0 keeps slot
+60 out of the mask for as long as it waits, so the answer never comes. The old bench held each
+slot's hit in one entry only, and slot 60's in entry 4. In mutant 30 a closed slot among slots 0
+to 3 that is younger than the oldest of slots 4 to 7 loses group 0 to it, and the old ``lru`` run
+closed only slot 40.
+
+Mutant 96 lets the ring node carry out, after a short core reset, a request that it raised before
+the reset. The Interface says that commands complete with an error while the core is in reset,
+but not which outcome a command has when its handshake meets a core reset shorter than the ring
+synchronizer (section Clocks and resets). A sweep of 3-cycle core resets across a tracker write
+showed the write applied after the reset on the unchanged RTL, which is correct when the request
+crosses after the reset ends, so the two outcomes can't be told apart at the ports.
+
+The runs in the Release bars section below used an earlier draw. Its survivors were mutants 1 and
+21, which drop one hold entry from the registered pinned mask, mutant 20, which drops bit 5 of the
+named slot in one entry of the check before the answer, and mutant 94, the fault of mutant 96
+above. They were read as holds of a cycle or two that no input can show at the ports, which
+mutant 2 disproves for one such hold. Those mutants were not simulated against the new trials.
+
+The new trials lengthen the ``victims`` run from 75,059 to 119,443 core cycles and the ``lru``
+run from 33,355 to 35,096. Their times in the sign-off build were not measured again, and no
+sign-off run has been made with these trials, so every mutant figure in this record is that of
+the bench before them.
 
 Findings
 --------

@@ -548,7 +548,7 @@ module dpi_engine_tb;
       slot = victim_slot;
     end
     idle(2);
-    if (victim_count != count_before + 1) begin
+    if (victim_count > count_before + 1) begin
       fail("command 0 answered more than once");
     end
   endtask
@@ -962,6 +962,62 @@ module dpi_engine_tb;
     drain();
   endtask
 
+  // `slot` is the idle engine's open run until a beat for `other`, taken on edge B, changes the
+  // flow and saves it. Command 0 is taken on edge X = B + `lead` and one beat for the runner-up
+  // on edge X + 2, so the answer is still due by edge X + 4. The saved half 1 is written on edge
+  // B + 5 at the earliest, and an answer judged in a cycle that ends by then must not name `slot`.
+  task automatic pin_by_save(input int slot, input int other, input int lead);
+    int count_before;
+    int runner_up;
+    int third;
+    int answer;
+    int delay;
+    longint taken;
+    string where;
+    send_beat(slot, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
+    drain();
+
+    count_before = victim_count;
+    put_beat(other, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
+    runner_up = best_victim(slot);
+    step();
+    idle(lead - 1);
+    put_command(COMMAND_VICTIM, 0);
+    taken = cycle;
+    step();
+    step();
+    put_beat(runner_up, fill_bytes(8'h00), 16, 1'b0, 1'b0, 1'b0);
+    third = best_victim(slot);
+    step();
+    while (victim_count == count_before && cycle - taken < 8) begin
+      step();
+    end
+
+    where = $sformatf("slot %0d saved %0d cycles before command 0", slot, lead);
+    if (victim_count == count_before) begin
+      fail({where, ": not answered by edge X+8"});
+    end else begin
+      answer = victim_slot;
+      delay = int'(victim_cycle - taken);
+      if (delay > 4) begin
+        fail($sformatf("%s: answered at edge X+%0d, later than X+4", where, delay));
+      end
+      if (answer == slot && lead + delay <= 6) begin
+        fail($sformatf("%s: named at edge X+%0d while its save was pending", where, delay));
+      end else if (delay <= 2 && answer != runner_up && answer != slot) begin
+        fail($sformatf("%s: victim %0d, expected %0d or %0d", where, answer, runner_up, slot));
+      end else if (delay > 2 && answer != third && answer != slot) begin
+        fail($sformatf("%s: victim %0d after the beat for %0d, expected %0d or %0d", where, answer, runner_up,
+                       third, slot));
+      end
+    end
+    idle(2);
+    if (victim_count > count_before + 1) begin
+      fail("command 0 answered more than once");
+    end
+    drain();
+  endtask
+
   // command 2 on `slot`, then every other slot touched from the oldest on, so that the slot
   // is the oldest again while its fill is still pending
   task automatic pin_by_fill(input int slot);
@@ -1015,8 +1071,15 @@ module dpi_engine_tb;
       pin_by_beat(slot, other, 14, 0);
       pin_by_beat(slot, other, 2, 2);
       pin_by_beat(slot, other, 9, 2);
+      for (int lead = 1; lead <= 8; lead++) begin
+        pin_by_save(slot, other, lead);
+      end
       pin_by_run(slot, other);
-      pin_by_hit(slot, other, round % 4, round / 4 % 2);
+
+      // six hits queued in a row put the slot's hit in each entry of the hit queue
+      for (int place = 0; place < 6; place++) begin
+        pin_by_hit(slot, other, (round + place) % 4, place % 2);
+      end
 
       // slots 32 apart differ only in the top bit of the slot number
       if (slot >= 32) begin
@@ -1060,6 +1123,16 @@ module dpi_engine_tb;
     end
     drain();
     expect_victim(best_victim(-1), "after every third slot");
+
+    // a closed slot in each place of each group of eight goes before every older used slot
+    use_every_slot();
+    for (int s = 0; s < slot_total; s++) begin
+      send_beat(s, fill_bytes(8'h00), 4, 1'b1, 1'b1, 1'b1);
+      send_beat((s + 1) % SLOTS, fill_bytes(8'h00), 4, 1'b0, 1'b1, 1'b0);
+      drain();
+      expect_victim(s, $sformatf("closed slot %0d", s));
+      command(COMMAND_TOUCH, s);
+    end
 
     // closed slots go first, until refused
     use_every_slot();
