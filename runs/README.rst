@@ -770,4 +770,41 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0, LVS clean
      - 19,115 cells of its own, 181.35 mW with its engines
      - `RTL repairs <repair.rst>`_
+   * - R67
+     - engine, cluster, both revisions
+     - 0ccc5eb
+     - make signoff SIGNOFF_RELEASE=1, layouts on 8 threads in an empty build folder, 9.0 min, peak
+       3.36 GiB
+     - engine +17.0, cluster +22.0, ECO engine +17.6 (router's timer)
+     - 0
+     - as R58
+     - none
+     - 0 at detailed route
+     - as R58
+     - `RTL repairs <repair.rst>`_
+   * - R68
+     - engine
+     - b30b544 (layout R67)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (29 checks, record 18 of 18), 21.2 min on
+       7 cores, peak 16.21 GiB, CI beside it; mutants 30 of 30 and 19 of 20
+     - +18.7
+     - 0
+     - +13.4 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 53,278 cells placed, 36.57 mW
+     - `RTL repairs <repair.rst>`_
+   * - R69
+     - engine ECO
+     - b30b544 (layout R67)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (30 checks, record 18 of 18), 19.0 min on
+       7 cores, peak 24.45 GiB; 207 added, 32 removed, 20 resized, 7 moved; mutants 30 of 30 and
+       19 of 20
+     - +22.5
+     - 0
+     - +12.2 ps at FF
+     - none
+     - 0 judged in 58 of 289 windows, LVS clean
+     - 53,453 cells placed, 36.58 mW
+     - `RTL repairs <repair.rst>`_
 

@@ -215,9 +215,17 @@ above. They were read as holds of a cycle or two that no input can show at the p
 mutant 2 disproves for one such hold. Those mutants were not simulated against the new trials.
 
 The new trials lengthen the ``victims`` run from 75,059 to 119,443 core cycles and the ``lru``
-run from 33,355 to 35,096. Their times in the sign-off build were not measured again, and no
-sign-off run has been made with these trials, so every mutant figure in this record is that of
-the bench before them.
+run from 33,355 to 35,096. The times in the table of runs are those of the bench before them.
+The whole sign-off runs of commit b30b544, the first with these trials, catch every mutant of
+the all draw in both revisions and 19 of 20 in the control draw, mutant 96 the one survivor
+(R68 base, R69 ECO)::
+
+  PASS  mutants      2 of 2 items passed, 1261 s
+          note: survivor 96 (control): rtl/common/ring_node.sv:304: u_ring.armed stuck at 1 in 'if (armed) begin', in the logic of u_ring.armed
+
+The base report's two items read "100 % (at least 85), 30 of 30 caught (0 others proved
+equivalent, 1 set aside)" and "95 % (at least 70), 19 of 20 caught", and the ECO report's the
+same. The other mutant figures in this record are those of the bench before the trials.
 
 Findings
 --------

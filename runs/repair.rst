@@ -339,3 +339,28 @@ each group of eight to be named before older used slots caught mutant 30 in a si
 mutant alone ("closed slot 0: victim 5, expected 0"). Trials aimed at mutants 2 and 24 were
 written but not simulated. None of these is in the bench yet, since a change to the engine's
 bench makes every level's report stale.
+
+Second release run
+------------------
+
+The build folder of R64 to R66 was gone at the start of the next session. At commit 0ccc5eb
+``make signoff SIGNOFF_RELEASE=1`` built every layout again in an empty folder (R67, 9.0 min on 8
+threads), every worst slack of the router's timer again equal to R58's. The engine's bench then
+gained the trials for survivors 2, 24 and 30 (commit b30b544, ``runs/engine_bench.rst``,
+Survivors), which changes no layout, and the run was started again at that commit on the layouts
+of R67. Both engines passed at the release bars::
+
+  PASS  mutants      2 of 2 items passed, 1261 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dpi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  frozen       7 of 7 items passed, 208 s
+  PASS  mutants      2 of 2 items passed, 1129 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dpi_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base engine (R68) took 21.2 min on 7 cores (peak 16.21 GiB), with the clean-clone CI run of
+b30b544 beside it (8 passed, 9 min), and the ECO engine (R69) 19.0 min (peak 24.45 GiB). Their
+figures equal R59's and R62's but for the mutants: both catch 30 of 30 in the all draw and 19 of
+20 in the control draw, where the ring node's ``armed`` stuck at 1 survives. The ECO engine adds
+207 cells, removes 32, resizes 20 and moves 7, as in R62.
