@@ -808,3 +808,15 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 53,453 cells placed, 36.58 mW
      - `RTL repairs <repair.rst>`_
 
+   * - R70
+     - cluster
+     - b30b544 (layout R67, engine R68)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (30 checks, record 19 of 19), 100.1 min
+       on 14 cores, peak 28.49 GiB; mutants 27 of 30 and 17 of 20
+     - +21.2
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - 19,115 cells of its own, 181.35 mW with its engines
+     - `RTL repairs <repair.rst>`_

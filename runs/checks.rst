@@ -291,3 +291,13 @@ run R65 (18.1 min, peak 2.78 GiB). Both ended with ``checks on the final layouts
 expected``, every check that must fail failing, and every figure equals C7's and C8's (flat setup
 +7.7 and +10.2 ps, flat hold at FF +12.0 ps on ``ring_clk`` and +14.6 and +12.9 ps on ``clk``,
 port registers 19.0 and 19.3 ps from the mean, SLVT 5.5% or 5.4% and 13.7%).
+
+Second release run (C10)
+------------------------
+
+``make checks`` of both revisions ran at commit b30b544 on the R67 layouts, beside the base
+cluster's run R70 (11.8 min for both, peak 2.8 GiB). Both ended with ``checks on the final
+layouts: 0 not as expected``, every check that must fail failing, and every figure equals C9's
+(flat setup +7.7 and +10.2 ps, flat hold at FF +12.0 ps on ``ring_clk`` and +14.6 and +12.9 ps on
+``clk``, port registers 19.0 and 19.3 ps from the mean, SLVT 5.5% or 5.4% and 13.7%, engine
+utilization 45.6%, cluster 7.9%, 3,616 of 10,807 M7 tracks free).

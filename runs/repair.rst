@@ -364,3 +364,15 @@ b30b544 beside it (8 passed, 9 min), and the ECO engine (R69) 19.0 min (peak 24.
 figures equal R59's and R62's but for the mutants: both catch 30 of 30 in the all draw and 19 of
 20 in the control draw, where the ring node's ``armed`` stuck at 1 survives. The ECO engine adds
 207 cells, removes 32, resizes 20 and moves 7, as in R62.
+
+The base cluster (R70) then passed at the release bars in 100.1 min on 14 cores (peak
+28.49 GiB), with its figures equal to R66's: setup +21.2 ps, hold +9.0 ps at FF, 181.35 mW, IR
+drop 1.15% and 1.13%, 27 of 30 and 17 of 20 mutants, 99.7% of lines and 99.3% of branches::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dpi_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks of both revisions ran beside it (C10, ``runs/checks.rst``) and give C9's
+figures.
