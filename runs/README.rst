@@ -820,3 +820,15 @@ of each run gives its paths, diagnosis and the fix that followed.
      - 0 judged in 490 of 2,450 windows, LVS clean
      - 19,115 cells of its own, 181.35 mW with its engines
      - `RTL repairs <repair.rst>`_
+   * - R71
+     - cluster ECO
+     - b30b544 (layout R67, engine R69)
+     - make SIGNOFF_RELEASE=1, release bars: SIGNOFF PASS (31 checks, record 19 of 19), 99.0 min
+       on 14 cores, peak 28.14 GiB; mutants 28 of 30 and 17 of 20
+     - +21.2
+     - 0
+     - +9.0 ps at FF
+     - none
+     - 0 judged in 490 of 2,450 windows, LVS clean
+     - 19,115 cells of its own, 181.37 mW with its engines
+     - `RTL repairs <repair.rst>`_

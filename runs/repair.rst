@@ -376,3 +376,35 @@ drop 1.15% and 1.13%, 27 of 30 and 17 of 20 mutants, 99.7% of lines and 99.3% of
 
 The project's checks of both revisions ran beside it (C10, ``runs/checks.rst``) and give C9's
 figures.
+
+The ECO cluster (R71) passed last, in 99.0 min on 14 cores (peak 28.14 GiB), with R63's figures:
+setup +21.2 ps, hold +9.0 ps at FF, 181.37 mW, IR drop 1.15% and 1.13%, 28 of 30 and 17 of 20
+mutants (survivors 11 and 12, and 91, 92 and 107)::
+
+  PASS  frozen       4 of 4 items passed, 104 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dpi_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff`` ended with ``signoff: every level signed off and every check passed``. Its own
+table of times and memory, for the second start at b30b544 (the layouts were only checked there,
+having been built in the first start)::
+
+  level                  wall      peak  run
+  layouts               0.5 m    0.9 GiB  started 2026-12-22 21:52:17, exit 0
+  checks               11.8 m    2.8 GiB  started 2026-12-22 22:33:00, exit 0
+  dpi_engine           21.2 m   16.2 GiB  started 2026-12-22 21:52:47, exit 0
+  dpi_cluster         100.1 m   28.5 GiB  started 2026-12-22 22:33:02, exit 0
+  dpi_engine_eco       19.0 m   24.4 GiB  started 2026-12-22 22:13:58, exit 0
+  dpi_cluster_eco      99.0 m   28.1 GiB  started 2026-12-23 00:13:08, exit 0
+
+With the 9.0 min of the layouts in the first start, the whole release run took about 4 hours 17
+minutes. Release 1.1 is declared at b30b544. ``make handoff`` then wrote the hand-off set and its
+manifest in the same build folder::
+
+  handoff_manifest: 58 files of 4 levels, commit c442eeb, written to build/handoff/MANIFEST.json
+
+Commit c442eeb adds only run records to b30b544, so every file that the four reports judged is
+the same, and the manifest names each level's report with ``release: true``. Both hand-off LEFs of
+the cluster leave the 16 M7 bands open (``dpi_cluster: 2222 shapes on M7, 16 bands, 0 shapes in
+a band``).
